@@ -102,8 +102,14 @@ IR_LIMIT_PCT   ?= 3.0
 
 IR_CHECK = $(PYTHON) scripts/check_ir_total.py --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT)
 
+# IR_TOP_TERM=own takes the top's drop from check-top-ir's result instead of
+# the top's sign-off report.
+IR_TOP_TERM        ?= signoff
+IR_TOP_ARGS_signoff = --top $(IR_TOP_REPORT)
+IR_TOP_ARGS_own     = --top-ir $(TOP_IR_RESULT)
+
 check-ir-total:
-	$(IR_CHECK) --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT)
+	$(IR_CHECK) --part $(IR_PART_REPORT) $(IR_TOP_ARGS_$(IR_TOP_TERM))
 
 # Known figures: VDD 0.52 + 1.60 = 2.12, times 1.25 gives 2.65
 check-ir-arithmetic:
@@ -112,6 +118,39 @@ check-ir-arithmetic:
 	  --top $(CASES)/ir_total/within/kve/report.json > $(CHECK_DIR)/ir_arithmetic.log
 	grep -E "^VDD +0\.520 +1\.600 +2\.120 +2\.650 +3\.00 +pass$$" $(CHECK_DIR)/ir_arithmetic.log
 	grep -E "^VSS +0\.480 +1\.550 +2\.030 +2\.538 +3\.00 +pass$$" $(CHECK_DIR)/ir_arithmetic.log
+
+# ============================================================================
+# Static IR drop of the top grid, own solver
+# ============================================================================
+
+# The sign-off check loads each partition at one node at its centre. This
+# check spreads the partition's power along its M6 pins instead and solves
+# the top's grid itself. It reads the files as they stand and builds nothing.
+# TOP_IR_ARGS=--point-load reruns the sign-off's load for comparison, and
+# --part-power and --top-power stand in for missing sign-off reports.
+TOP_IR_DIR         ?= $(BUILD)/topir
+TOP_IR_DEF         ?= $(BUILD)/kve/6_final.def
+TOP_IR_PART_LEF    ?= $(BUILD)/kve_part/views/kve_part.lef
+TOP_IR_LIBERTY     ?= $(BUILD)/kve_part/views/kve_part_SS.lib
+TOP_IR_SOURCES     ?= signoff/kve_power.toml
+TOP_IR_PART_REPORT ?= $(IR_PART_REPORT)
+TOP_IR_TOP_REPORT  ?= $(IR_TOP_REPORT)
+TOP_IR_LIMIT_PCT   ?= 1.8
+TOP_IR_RESULT      ?= $(TOP_IR_DIR)/top_ir.json
+TOP_IR_ARGS        ?=
+
+# The solver runs on one core, to leave the machine to long sign-off runs
+TOP_IR_CHECK = env OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/check_top_ir.py \
+  --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --site-lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --rcx-rules $(PLATFORM)/rcx_patterns.rules --set-rc $(PLATFORM)/setRC.tcl
+
+check-top-ir:
+	@mkdir -p $(TOP_IR_DIR)
+	$(TOP_IR_CHECK) --def $(TOP_IR_DEF) --part-lef $(TOP_IR_PART_LEF) \
+	  --macro-lef $(PLATFORM)/lef/fakeram7_2048x39.lef --sources $(TOP_IR_SOURCES) --liberty $(TOP_IR_LIBERTY) \
+	  --part-report $(TOP_IR_PART_REPORT) --top-report $(TOP_IR_TOP_REPORT) --limit $(TOP_IR_LIMIT_PCT) \
+	  --out $(TOP_IR_RESULT) $(TOP_IR_ARGS) > $(TOP_IR_RESULT:.json=.log) 2>&1; \
+	  status=$$?; grep -E "^(VDD|VSS|rail|TOP IR)|solved|estimate" $(TOP_IR_RESULT:.json=.log); test $$status -eq 0
 
 # ============================================================================
 # Bad inputs
@@ -123,6 +162,8 @@ BAD_DIR := $(CHECK_DIR)/bad_inputs
 FOUR_STATE_CASE = $(PYTHON) scripts/check_four_state.py --file rtl/kve_pkg.sv \
   --file $(CASES)/four_state/kve_part_stand_in.sv --file $(CASES)/four_state/kve_stand_in.sv \
   --parts 1 --work $(BAD_DIR)/four_state --sim "$(SIM_RTL)"
+
+TOP_IR_CASE = $(TOP_IR_CHECK) --part-lef $(CASES)/top_ir/kve_part.lef --supply 0.63 --part-power 1 --top-power 0.1
 
 check-bad-inputs: THREADS = $(CHECK_THREADS)
 check-bad-inputs:
@@ -149,6 +190,14 @@ check-bad-inputs:
 	$(EXPECT_FAIL) "no strap of its net under the pad of B_01_00" $(BAD_DIR)/feed_points.log \
 	  $(PYTHON) scripts/feed_points.py --def $(CASES)/feed_points/grid.def \
 	  --bumps $(CASES)/feed_points/bumps.txt --out $(BAD_DIR)/feed_points.toml
+	$(EXPECT_FAIL) "feed point of VSS at \(46.000, 35.000\) on M9 lies on no M9 wire of VSS" $(BAD_DIR)/top_ir_feed.log \
+	  $(TOP_IR_CASE) --def $(CASES)/top_ir/grid.def --sources $(CASES)/top_ir/sources_off_strap.toml \
+	  --out $(BAD_DIR)/top_ir_feed.json
+	$(EXPECT_FAIL) "net VSS: 1 disconnected pieces with no feed point" $(BAD_DIR)/top_ir_broken.log \
+	  $(TOP_IR_CASE) --def $(CASES)/top_ir/broken_strap.def --sources $(CASES)/top_ir/sources.toml \
+	  --out $(BAD_DIR)/top_ir_broken.json
+	$(EXPECT_FAIL) "is a 'point' load run; only the distributed load gives the top's term" $(BAD_DIR)/ir_point_load.log \
+	  $(IR_CHECK) --part $(CASES)/ir_total/within/kve_part/report.json --top-ir $(CASES)/top_ir/point_load.json
 
 .PHONY: check-scan check-scan-kve_part check-scan-kve check-four-state check-flat-timing \
-        check-ir-total check-ir-arithmetic check-bad-inputs
+        check-ir-total check-ir-arithmetic check-top-ir check-bad-inputs

@@ -50,7 +50,8 @@ signoff: handoff
 	$(MAKE) check-flat-timing FLAT_STAGE=6_final FLAT_CLOCKS=propagated \
 	  $(foreach corner,SS FF,FLAT_TOP_SPEF_$(corner)=$(BUILD)/kve/6_final.spef \
 	    FLAT_PART_SPEF_$(corner)=$(BUILD)/kve_part/6_final.spef)
-	$(MAKE) check-ir-total
+	$(MAKE) check-top-ir
+	$(MAKE) check-ir-total IR_TOP_TERM=own
 
 .PHONY: spef handoff signoff
 

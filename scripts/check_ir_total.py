@@ -47,10 +47,34 @@ def read_drops(path, level):
     return drops, report.get("figures", {}).get("power_mw")
 
 
+def read_own_drops(path):
+    """Drop per supply net of the top from the own grid check's result."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no own IR result for the top: {path} does not exist (run make check-top-ir)")
+    try:
+        with open(path) as stream:
+            result = json.load(stream)
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path} is not JSON: {error}")
+    if result.get("loads") != "distributed":
+        raise CheckError(f"{path} is a {result.get('loads')!r} load run; only the distributed load gives the top's term")
+    drops = {}
+    for net, entry in result.get("nets", {}).items():
+        value = entry.get("drop_pct")
+        if not isinstance(value, (int, float)):
+            raise CheckError(f"{path}: no drop_pct for {net}")
+        drops[net] = float(value)
+    if not drops:
+        raise CheckError(f"{path} gives no drop for any net")
+    return drops, result.get("power_mw", {}).get("top_own")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--part", required=True, help="report.json of the partition's sign-off run")
-    parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
+    top_source = parser.add_mutually_exclusive_group(required=True)
+    top_source.add_argument("--top", help="report.json of the top's sign-off run")
+    top_source.add_argument("--top-ir", help="result JSON of the own top grid check, for the top's term")
     parser.add_argument("--part-name", default="kve_part")
     parser.add_argument("--top-name", default="kve")
     parser.add_argument("--scale", type=float, default=1.25, help="ratio of the design current to the workload's")
@@ -58,7 +82,10 @@ def main():
     args = parser.parse_args()
     try:
         part, part_power = read_drops(args.part, args.part_name)
-        top, top_power = read_drops(args.top, args.top_name)
+        if args.top_ir:
+            top, top_power = read_own_drops(args.top_ir)
+        else:
+            top, top_power = read_drops(args.top, args.top_name)
         if set(part) != set(top):
             raise CheckError(f"the rails differ: {args.part_name} has {sorted(part)}, {args.top_name} has {sorted(top)}")
     except CheckError as error:
@@ -69,6 +96,8 @@ def main():
     # directly to the design current.
     print(f"ir total: estimate, drop of {args.part_name} plus {args.top_name} at {args.scale:g} x the workload power")
     print("ir total: the workload power rests on the SRAM macros' assumed power, so every figure below is an estimate")
+    if args.top_ir:
+        print(f"ir total: the top's term comes from the own grid check, {args.top_ir}")
     for level, power in ((args.part_name, part_power), (args.top_name, top_power)):
         if power is not None:
             print(f"ir total: {level} workload power {power:.4g} mW")
