@@ -1,0 +1,96 @@
+=====================================
+Top IR drop with the partitions' load
+=====================================
+
+The top's second whole sign-off on run 20, started at commit 315a1a9, counts each kve_part with the 206.9 mW of its own
+sign-off run, so the top grid now carries 909 mW, 1.44 A at 0.63 V. Earlier
+top runs on the same layout counted the top's own 81.8 mW only and read
+0.92% and 1.02%. The IR check now fails on both rails against the top's
+1.8% share (Baitfish-KVE Specification, section 10.2):
+
+.. code-block:: text
+
+   fail drop/VDD: 14.478 % (at most 1.8), 91.2 mV at u_part3 (746.371, 98.637)
+   fail drop/VSS: 15.095 % (at most 1.8), 95.1 mV at u_part0 (103.554, 100.953)
+
+1. Load model of the check
+==========================
+
+The check loads each partition at one terminal at its centre, which its
+voltage file lists as one row a partition, and ties that terminal to each
+of the partition's 36 M6 supply straps at the centre's x. Its current file
+shows where u_part1's current enters the partition pins:
+
+===========================  =============
+M7 strap (x, um)             VDD current
+===========================  =============
+317.504, beside the centre   244 mA
+328.304                      32 mA
+306.704                      18 mA
+16 other straps              40 mA
+===========================  =============
+
+The partition's cells draw their current along the whole length of the M6
+straps, under 19 M7 straps of each net, so this load is not the physical
+case, and the check's figure overstates the drop.
+
+2. Own check with the load spread
+=================================
+
+``scripts/check_top_ir.py`` (``make check-top-ir``) solves the top's VDD
+and VSS special nets from the final DEF: M1 and M2 rails, the via stacks,
+M5 to M9, and the partitions' M6 pins from their LEF, at about 470,000
+nodes a net. Sheet resistances come from the kit's extraction rules
+(``rcx_patterns.rules``), since the flow's layer settings give M8 and M9
+none, and cut resistances from the platform's layer settings. The feed
+points are those of ``signoff/kve_power.toml``. Each partition's power is
+spread along its M6 straps by length, and the top's own power over its
+rows by area.
+
+Loaded at one terminal a partition, as the sign-off check does, the own
+check reads VDD 14.05% and VSS 13.94%, and 231 mA through u_part1's centre
+strap, close to the sign-off figures above. With the load spread:
+
+=======  ================================  ===========  =============================
+Rail     Worst at                          Drop         Point
+=======  ================================  ===========  =============================
+VDD      partition pins                    4.82%        u_part3, M6 at (765.9, 20.3)
+VDD      top rows                          1.74%        ROW_734 at (847.8, 200.6)
+VSS      partition pins                    8.08%        u_part0, M6 at (8.8, 3.8)
+VSS      top rows                          1.61%        ROW_735 at (78.1, 200.9)
+=======  ================================  ===========  =============================
+
+Most of the drop is lateral, in M8 and M9 over the 25 to 50 um from a
+partition's far corner to the nearest bumps of its net, at about 0.21 ohm a
+micron for a 1.6 um strap. The south-west corner of u_part0 is about 50 um
+from the nearest VSS bumps, and the lowest VSS straps start at 13.7 um (M9)
+and 14.5 um (M8), while VDD has M8 straps at 6.5 um and 10.5 um, so VSS is
+the worse rail.
+
+3. Outcome
+==========
+
+The item stays open in ``signoff/pending`` (kve:ir). The grid does not
+carry the partitions' load within the top's share. Each partition draws
+206.9 mW at SS, 5.2 W/mm2 over its area, where the specification's estimate
+(section 10.3) plans 2.5 W/mm2 and 0.55 W for the whole block against the
+0.91 W measured. The grid generator keeps straps at least 2.4 um apart
+(record 07), so denser M8 and M9 metal alone gives at most about 1.8 times
+the present cross-section. The fix needs lower power in the partitions
+together with a grid of more metal over them, and VSS straps closer to the
+south edge.
+
+=========================  ===============  ===============
+Figure                     VDD              VSS
+=========================  ===============  ===============
+Sign-off, top alone        0.92%            1.02%
+Sign-off, whole run        14.48%           15.10%
+Own check, point load      14.05%           13.94%
+Own check, spread load     4.82%            8.08%
+=========================  ===============  ===============
+
+Every figure rests on the SRAMs' power as the specification states it, so
+all are estimates. Not covered by the own check: the partition's interior
+drop (its own sign-off gives 0.49% and 0.50%), package and bump
+resistance, current density and dynamic drop. The top's own load is spread
+by area, so single hot cells such as clock buffers are not seen.
