@@ -67,18 +67,53 @@ from the nearest VSS bumps, and the lowest VSS straps start at 13.7 um (M9)
 and 14.5 um (M8), while VDD has M8 straps at 6.5 um and 10.5 um, so VSS is
 the worse rail.
 
-3. Outcome
+3. Grid probes
+==============
+
+Grid variants were built on copies of the floorplan database of run 20,
+with the grid generator alone, and solved by the own check with the load
+spread (206.9 mW a partition, 81.8 mW in the top). The unchanged script
+reproduced the floorplan's special wiring exactly and the figures above.
+No variant lost a strap; straps 2.0 um or less apart are dropped by the
+generator, 2.2 um apart are kept.
+
+=======  ==========================================================  =========  =========
+Variant  Change                                                      VDD pins   VSS pins
+=======  ==========================================================  =========  =========
+V0       the present grid                                            4.82%      8.08%
+V1       M8 at its 2.0 um width limit over the core, 2.4 um gaps,     2.72%      3.96%
+         lowest VSS strap at 3.2 um; one 10.1 um M9 strap a net
+         every half bump pitch
+V2       V1 and a 9.1 um VSS strap on M9 along the west core edge    2.72%      3.32%
+V4       V2 and M7 at 5.4 um over the partitions                     2.41%      3.01%
+V5       V4 with every M8 and M9 gap at 2.2 um                       2.33%      2.94%
+=======  ==========================================================  =========  =========
+
+The top's rows stay under 1% on every variant. The drop is lateral in M8
+and M9, from a partition's south strip to bumps 35 to 85 um away: with
+M9's sheet resistance cut tenfold the pins read 0.93% and 0.97%, and with
+M8's cut tenfold 1.03% and 1.18%. Neither layer can grow much further, as
+M8 is at its width limit with the generator's gap (45% of the layer) and
+M9 of V5 covers about 82% of the core. By superposition of a full-load and
+a top-only solve, V5 meets the 1.8% share on both rails up to 126.5 mW a
+partition, 61% of the present power, and the present grid up to 46.1 mW.
+Loaded at one point a partition, as the sign-off check does, V5 reads
+8.13% and 7.79%, so that check fails on any of these grids. None of the
+variants has been through DRC, routing or timing.
+
+4. Outcome
 ==========
 
 The item stays open in ``signoff/pending`` (kve:ir). The grid does not
-carry the partitions' load within the top's share. Each partition draws
-206.9 mW at SS, 5.2 W/mm2 over its area, where the specification's estimate
-(section 10.3) plans 2.5 W/mm2 and 0.55 W for the whole block against the
-0.91 W measured. The grid generator keeps straps at least 2.4 um apart
-(record 07), so denser M8 and M9 metal alone gives at most about 1.8 times
-the present cross-section. The fix needs lower power in the partitions
-together with a grid of more metal over them, and VSS straps closer to the
-south edge.
+carry the partitions' load within the top's share, and none of the probed
+grids does. Each partition draws 206.9 mW at
+SS, 5.2 W/mm2 over its area, where the specification's estimate (section
+10.3) plans 2.5 W/mm2, and 0.55 W for the whole block against the 0.91 W
+measured. The fix needs partition power at or below about 126 mW together
+with the grid of variant V5, and then the top's rebuild and DRC on the new
+M8 and M9 metal.
+
+The figures of this record:
 
 =========================  ===============  ===============
 Figure                     VDD              VSS
