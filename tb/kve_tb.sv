@@ -1001,14 +1001,14 @@ module kve_tb;
     wait_idle();
     exact_step(P_SPARSE);
 
-    // release behind a STEP, oversized rollback
+    // release behind a STEP, rollbacks past the window up to the largest count
     stim.set_profile(P_RANDOM);
     stim.send_step();
     stim.send_release(15);
     stim.send_prefill(15, 50);
-    stim.send_rollback(15, 32);
-    stim.send_rollback(3, 32);
-    stim.send_rollback(3, 32);
+    stim.send_rollback(15, 33);
+    stim.send_rollback(3, 40);
+    stim.send_rollback(3, 2047);
     stim.queue_step();
     wait_idle();
     exact_step(P_RANDOM);
