@@ -16,17 +16,27 @@ class CheckError(Exception):
     pass
 
 
-def read_drops(path, level):
-    """Drop per supply net, in percent of the supply, from one sign-off run."""
+def read_json(path, missing):
     if not os.path.isfile(path):
-        raise CheckError(f"no IR result for {level}: {path} does not exist (run the sign-off layout checks of {level})")
+        raise CheckError(f"{missing}: {path} does not exist")
     try:
         with open(path) as stream:
-            report = json.load(stream)
+            return json.load(stream)
     except json.JSONDecodeError as error:
         raise CheckError(f"{path} is not JSON: {error}")
+
+
+def read_report(path, level, missing):
+    """A sign-off run's report.json, which must be the run of the level."""
+    report = read_json(path, missing)
     if report.get("name") != level:
         raise CheckError(f"{path} is the run of {report.get('name')!r}, not of {level}")
+    return report
+
+
+def read_drops(path, level):
+    """Drop per supply net, in percent of the supply, from one sign-off run."""
+    report = read_report(path, level, f"no IR result for {level} (run the sign-off layout checks of {level})")
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CheckError(f"{path} holds no ir check (not run: {', '.join(report.get('not_run', [])) or 'none'})")
@@ -49,13 +59,7 @@ def read_drops(path, level):
 
 def read_own_drops(path):
     """Drop per supply net of the top from the own grid check's result."""
-    if not os.path.isfile(path):
-        raise CheckError(f"no own IR result for the top: {path} does not exist (run make check-top-ir)")
-    try:
-        with open(path) as stream:
-            result = json.load(stream)
-    except json.JSONDecodeError as error:
-        raise CheckError(f"{path} is not JSON: {error}")
+    result = read_json(path, "no own IR result for the top (run make check-top-ir)")
     if result.get("loads") != "distributed":
         raise CheckError(f"{path} is a {result.get('loads')!r} load run; only the distributed load gives the top's term")
     drops = {}

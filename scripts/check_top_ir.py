@@ -13,9 +13,7 @@ import tomllib
 
 import numpy as np
 
-
-class CheckError(Exception):
-    pass
+from check_ir_total import CheckError, read_report
 
 
 def need_file(path, what):
@@ -1074,15 +1072,7 @@ def describe(network, node, rows, macros, units):
 
 
 def read_power(path, level, what):
-    if not os.path.isfile(path):
-        raise CheckError(f"missing file {path} ({what}); give the power by argument instead")
-    try:
-        with open(path) as stream:
-            report = json.load(stream)
-    except json.JSONDecodeError as error:
-        raise CheckError(f"{path} is not JSON: {error}")
-    if report.get("name") != level:
-        raise CheckError(f"{path} is the run of {report.get('name')!r}, not of {level}")
+    report = read_report(path, level, f"missing file ({what}); give the power by argument instead")
     power = report.get("figures", {}).get("power_mw")
     if not isinstance(power, (int, float)):
         raise CheckError(f"{path} holds no power_mw figure (power check not run?)")
