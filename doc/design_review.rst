@@ -138,7 +138,12 @@ is recorded yet, the entry says so.
        partition passes its 0.6% after denser M5 straps (run 15). The top
        read 1.817% on VDD against its 1.8% share (run 19), where the grid
        generator had dropped straps; with every strap standing it reads
-       VDD 0.92% and VSS 1.02% (run 20, runs/07_top_grid.rst).
+       VDD 0.92% and VSS 1.02% (run 20, runs/07_top_grid.rst) for the top's
+       own load. With the partitions' 206.9 mW each counted, the top fails
+       its share: 14.48% and 15.10% at sign-off, which loads a partition at
+       one point, and 4.82% and 8.08% with the load spread
+       (``check-top-ir``, runs/08_top_ir_partitions.rst). Open: the
+       partitions draw 5.2 W/mm2, twice this estimate.
    * - R9
      - With three head engines a partition, 16 heads take two passes and the
        macro count changes, and with operations six cycles apart the stale

@@ -264,6 +264,8 @@ Target                   Result
 ``check-four-state``     Four-state reset simulation of the RTL
 ``check-flat-timing``    Flat timing of the top level with the four partitions read
                          in place
+``check-top-ir``         Static drop of the top grid with each partition's power
+                         spread along its M6 pins, against the top's 1.8%
 ``check-ir-total``       Sum of both levels' static drop at 1.25 times power,
                          against 3%
 =======================  =========================================================
@@ -271,5 +273,5 @@ Target                   Result
 The partition is built first. Until it is routed, the top level is placed against
 an abstract and timing models (SS, TT and FF) written from the placed partition
 (``make views-kve_part``). ``THREADS``
-sets the thread count of the layout steps. Routing and the hand-off views are not
-yet part of the flow.
+sets the thread count of the layout steps. ``make handoff`` collects the hand-off
+views of both levels once they are routed.
