@@ -113,6 +113,28 @@ measured. The fix needs partition power at or below about 126 mW together
 with the grid of variant V5, and then the top's rebuild and DRC on the new
 M8 and M9 metal.
 
+Most of the partition's power is SRAM power, and most of that is counted
+twice. The partition's power check gives 181.5 mW to its 23 macros: each
+macro's Liberty view gives 6.05 mW for a 128x64 register file and 3.1 mW
+for the others at the workload's access rate (118.5 mW in all), and the
+locked power settings add the specification's own figure of each macro
+(63 mW in all) on top. At the top the 8 slot maps count 52.7 mW where the
+specification gives 28 mW. The item stands in ``signoff/pending`` as
+limits-macro-power. With the SRAMs at the specification's figures alone,
+a partition draws 88.4 mW and the top's own cells 57.1 mW, and the own
+check reads:
+
+=================  ===============  ===============
+Grid               VDD pins         VSS pins
+=================  ===============  ===============
+present (V0)       2.06%            3.46%
+V5                 1.00%            1.26%
+=================  ===============  ===============
+
+The top's rows read under 0.9% on both grids. These runs used
+``--part-power 88.4 --top-power 57.1`` on run 20's DEF and on the probe
+DEF of V5, and are estimates like every other figure here.
+
 The figures of this record:
 
 =========================  ===============  ===============

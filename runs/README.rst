@@ -57,14 +57,46 @@ partition of run 21 has the same DEF checksum as run 15's, so its figures
 are run 15's. Record 07 gives the cause and fix of run 20's grid.
 
 The sign-off command's checks on the routed levels are given below, first
-the last whole runs (the partition on run 21 at commit 1499025, the top on
-run 20 at commit b89dc6c, whose netlists are those of 1499025 byte for
-byte), then the earlier ones on runs 15 and 19, with the subset runs that
-followed fixes, each with its own output folder. Excerpts of the reports
-are in ``runs/signoff/``.
+the last whole runs (the partition on run 21 and the top on run 20, both
+started at commit 315a1a9 on the layout of commit 1499025), then the earlier
+ones, each with its own output folder. Excerpts of the reports are in
+``runs/signoff/``, and record 08 gives the cause of the top's IR failure.
 
 ===========  ======================================  ======================================
-Check        kve_part (run 21)                       kve (run 20)
+Check        kve_part (run 21, second whole run)     kve (run 20, second whole run)
+===========  ======================================  ======================================
+slack        pass, 54 items; setup +18.0 ps,         pass, 63 items; setup +23.3 ps,
+             hold +6.8 ps                            hold +1.0 ps
+electrical   pass, 19 items                          pass, 19 items
+placement    pass                                    pass
+grid         pass                                    pass
+routing      pass, 6 items                           pass, 6 items
+drc          pass (84 of 420 windows)                pass (731 of 3,655 windows)
+lvs          pass                                    pass
+power        206.9 mW (estimate)                     909.3 mW with the partitions (estimate)
+ir           pass; VDD 0.49%, VSS 0.50%              fail; VDD 14.48%, VSS 15.10% (record 08)
+clocks       pass, 15 items                          pass, 18 items
+sdc          pass, 29 items                          pass, 33 items
+constrained  pass, 26 items                          pass, 26 items
+exceptions   pass, 3 items                           pass, 3 items
+crossings    pass, 4 items                           pass, 11 items
+structure    pass                                    pass
+equiv, rtl   pass                                    pass
+gatesim      pass, 24 of 24                          pass, 24 of 24
+bench        pass                                    pass
+coverage     pass                                    pass
+mutants      open: 25 of 30 (pending)                pass, 2 items (26 of 30, 17 of 20)
+levels       n/a                                     open (pending): the partition is open
+record       16 figures written to runs/signoff.csv  17 figures written to runs/signoff.csv
+verdict      OPEN: 26 pass, mutants open (pending)   FAIL on ir, which the pending file
+                                                     did not yet list when the run began
+===========  ======================================  ======================================
+
+The first whole runs on the same layouts (the partition at commit 1499025,
+the top at b89dc6c, whose netlists are those of 1499025 byte for byte):
+
+===========  ======================================  ======================================
+Check        kve_part (run 21, first whole run)      kve (run 20, first whole run)
 ===========  ======================================  ======================================
 slack        pass, 54 items; setup +18.0 ps,         pass, 63 items; setup +23.3 ps,
              hold +6.8 ps                            hold +1.0 ps
@@ -133,4 +165,5 @@ Record                              Decision
 ``05_partition_ir.rst``             Partition IR drop over its 0.6% share
 ``06_top_port_paths.rst``           Top port paths, fences and ECO rounds
 ``07_top_grid.rst``                 Top M8 and M9 straps and the VDD drop
+``08_top_ir_partitions.rst``        Top IR drop with the partitions' load
 ==================================  ==========================================

@@ -18,9 +18,12 @@ run 21).
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full
-size, and the last whole sign-off of each (the partition on run 21, the top
-on run 20) is given below. The items that fail stand in `signoff/pending`
-with their figures, and are listed under "Closed and open" below.
+size, and each has been through the whole sign-off in every mode: the
+partition on run 21 (layout of commit 1499025, run started at commit
+315a1a9) and the top on run 20 (the same layout commit, run started at
+315a1a9). The top fails its static IR drop once the partitions' power is
+counted, and the items that fail stand in `signoff/pending` with their
+figures (see "Closed and open" below).
 
 The table gives each target of the specification against the measured
 figure, with the run and commit that produced it. Runs are listed in
@@ -29,20 +32,21 @@ figure, with the run and commit that produced it. Runs are listed in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, clk_core | 0.909 ns at SS, 5% OCV, 25 ps uncertainty | partition: setup +18.0 ps; top: setup +23.3 ps, every mode and corner | sign-off slack check, whole runs on partition run 21 and top run 20 (commit 1499025) |
+| Clock, clk_core | 0.909 ns at SS, 5% OCV, 25 ps uncertainty | partition: setup +18.0 ps; top: setup +23.3 ps, every mode and corner | sign-off slack check, whole runs on partition run 21 and top run 20 (layout of commit 1499025, runs started at 315a1a9) |
 | Hold, SS, TT and FF | 8 ps uncertainty | partition +6.8 ps; top +1.0 ps, every mode and corner | same |
-| Step time | 256 cycles a step | 256 | bench `workload` run, both levels (commit b89dc6c) |
-| Victim latency | 40 cycles | 34 | bench `latency` run, both levels (commit b89dc6c) |
+| Clock trees, port skew, constraints | no miss in any mode | partition and top pass clocks, sdc, constrained and exceptions in func, shift and capture | same |
+| Step time | 256 cycles a step | 256 | bench `workload` run, both levels (same runs) |
+| Victim latency | 40 cycles | 34 | bench `latency` run, both levels (same runs) |
 | Partition utilization | 63% | 62.00% after routing | flow report, run 21 (same layout as run 15) |
 | SLVT share | at most 32% of cells | 3.8% (partition), 4.8% (top) | final cell reports, runs 21 and 20 |
 | Scan chains | at most 2,000 flops, balanced | 12 x 1,629 to 1,630 a partition, 8 x 1,593 to 1,594 and 1 x 69 at the top | chain reports, runs 21 and 20; scan shift check on the final netlists |
-| Static IR drop, partition | 0.6% a rail (its share) | VDD 0.49%, VSS 0.50% (pass; an estimate) | sign-off IR check, whole run on run 21 |
-| Static IR drop, top | 1.8% a rail (its share), fed at the bumps | VDD 0.92%, VSS 1.02% (pass; an estimate) | sign-off IR check on run 20 (subset run, and the whole run) |
-| Static IR drop, both levels | 3% a rail at 1.25 x the workload's power | VDD 1.77%, VSS 1.90% (pass; an estimate) | `make check-ir-total` on the reports of the partition's whole run on run 21 and the top's subset run on run 20 |
-| Power at SS | estimate only | partition 206.9 mW, top 81.8 mW (SRAM power from the specification's figures, an estimate) | sign-off power check, runs 21 and 20 |
+| Static IR drop, partition | 0.6% a rail (its share) | VDD 0.49%, VSS 0.50% (pass; an estimate) | sign-off IR check, whole partition run on run 21 |
+| Static IR drop, top | 1.8% a rail (its share), fed at the bumps | **fail**: sign-off VDD 14.48%, VSS 15.10% with each partition loaded at one point; own check with the load spread VDD 4.82%, VSS 8.08% (estimates) | sign-off IR check, whole top run on run 20; `make check-top-ir` on run 20 (`runs/08_top_ir_partitions.rst`) |
+| Static IR drop, both levels | 3% a rail at 1.25 x the workload's power | **fail**: VDD 6.64%, VSS 10.73% (an estimate) | `make check-ir-total IR_TOP_TERM=own` on the partition's sign-off drop and the own top check |
+| Power at SS | estimate only | partition 206.9 mW, of it 181.5 mW in the SRAMs (their Liberty views' power plus the specification's figures, see limits-macro-power); top 909.3 mW with its four partitions (81.8 mW of its own); estimates | sign-off power check, whole runs on runs 21 and 20 |
 | Cells | about 290,000 (estimate) | about 341,000 synthesized (4 x 76,862 + 33,681) | synthesis reports; runs/01_first_synthesis.rst |
 | Macros | 100 | 100 (4 x 23 + 8) | floorplan check |
-| Mutants | 85% of all, 70% of control | partition 25 of 30 (83%) and 17 of 20; top 26 of 30 (87%) and 17 of 20 | sign-off mutants check, whole runs on runs 21 and 20 (the top's survivors in `runs/signoff/kve_mutants.txt`, the same in CI's subset at commit 0b897e7) |
+| Mutants | 85% of all, 70% of control | partition 25 of 30 (83%) and 17 of 20; top 26 of 30 (87%) and 17 of 20 | sign-off mutants check, whole runs on runs 21 and 20 (survivors and why no port sees them in `runs/signoff/kve_part_mutants.txt` and `runs/signoff/kve_mutants.txt`) |
 | Coverage | 90% of lines and branches | met at both levels | sign-off coverage check, whole runs |
 | Flat timing, top with four partitions | no miss | SS setup +10.1 ps, hold +8.9 ps; FF setup +212.3 ps, hold +7.1 ps | `make check-flat-timing` on the final netlists and SPEF of runs 20 and 21 |
 
@@ -58,22 +62,17 @@ Closed (each figure from the runs named in the table above):
 * Both levels routed to merged GDS on the designed floorplan, with the
   partition's hand-off views (LEF and Liberty at SS, TT and FF, one corner a
   session) used by the top, and no router marker at either level.
-* Whole sign-off of the partition on run 21 (`runs/signoff/kve_part_run21.txt`):
-  25 checks pass, slack (54 items), IR drop, DRC, LVS, routing, clocks (15 items), crossings, equivalence, bench and coverage among them, and its figures stand in `runs/signoff.csv`. Its record check failed
-  only on the pending row of the then missing record, which the run read at
-  its start (the row is gone). Its gate-level check failed all 24 runs from its
-  second random start, on the top allocator's check read before the reset
-  reached the top's units; commit b89dc6c starts those checks after six
-  cycles of reset, and the gate-level check's rerun on b89dc6c passes 24 of
-  24.
-* Whole sign-off of the top on run 20 (`runs/signoff/kve_run20.txt`):
-  22 checks pass: lock, size, design, structure, equiv, crossings, rtl, bench, grid, placement, coverage, power, parasitics, macros, electrical, slack, corners, gatesim, lvs, ir, routing, mutants. The checks drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record had not finished when this landed (the run takes over three hours, most of it in the clock audits of each mode); they stand as not run for the top.
-* The top's grid (`runs/07_top_grid.rst`): the grid generator had dropped
-  every second strap of the bump groups, leaving one VDD strap a bump
-  column on M9 and the M9 straps 42 um short of the north edge. With two
-  straps of each net a group, 2.4 um apart, and a second group between the
-  bumps, every strap stands, and the top's drop fell from VDD 1.817% to
-  0.92% (VSS 1.127% to 1.02%).
+* Whole sign-off of the partition on run 21, started at commit 315a1a9
+  (`runs/signoff/kve_part_run21_second.txt`): every check passes except
+  mutants, which is open (25 of 30, `signoff/pending`), slack (54 items),
+  IR drop, DRC, LVS, routing, clocks, crossings, equivalence, the
+  gate-level check (24 of 24) and coverage among them.
+* Whole sign-off of the top on run 20, started at commit 315a1a9
+  (`runs/signoff/kve_run20_second.txt`): 27 checks pass in every mode,
+  among them slack (63 items), clocks (18), sdc (33), constrained (26),
+  exceptions, electrical, DRC, LVS, routing, equivalence, crossings, the
+  gate-level check (24 of 24) and mutants. ir fails and levels is open
+  (below). Its figures are in `runs/signoff.csv`.
 * Own checks on the final netlists: scan shift through all 12 partition
   chains and all 57 chains of the top (its own 9 and the partitions' 48) passes, the
   four-state reset simulation passes, the floorplan check passes at both
@@ -82,24 +81,44 @@ Closed (each figure from the runs named in the table above):
   `make check-bad-inputs`.
 * Equivalence of each level's final netlist with the RTL (sign-off's equiv
   and rtl checks at both levels, and `make equiv` in CI).
-* CI: `make ci` passed from a fresh clone of commit 1499025 with an empty
-  home folder (62 minutes, both levels to GDS), and its bench, coverage and
-  mutant part (`make ci-function`) passed again on commit 0b897e7, after
-  the last RTL change.
+* CI: `make ci` passed from a fresh clone of commit 7f01247 with an empty
+  home folder (46 minutes, both levels to GDS, equivalence of both final
+  netlists, every bad input), and rebuilt the final netlists of both levels
+  byte for byte (the same MD5 sums as the layouts of runs 20 and 21).
 
 Open:
 
-* Partition mutants: 25 of 30 caught against the 85% bar (26); the five
-  survivors and why no port-level test reaches them are in
-  `signoff/pending` and `runs/signoff/kve_part_mutants.txt`. No better
-  test for them has been written yet.
-* The top's levels check needs a whole partition run that passes on the
-  current RTL. The partition's last whole run (run 21) failed its
-  gate-level check before commit b89dc6c and is open on mutants, and no
-  whole partition run has been made on b89dc6c (`signoff/pending`,
-  kve:levels).
-* The top's whole sign-off on run 20 had not finished its drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record checks when this landed, so the top is not yet through the whole sign-off in every mode. The earlier whole run 19 had not finished them either.
-* The top's mutant survivors (4 of 30 over all and 3 of 20 in control, `runs/signoff/kve_mutants.txt`) pass the bars but have no better test yet: the command intake's rollback window bound, a partition's BIST flag, a head's clock-gate enable, the heap's valid bit, and in the lanes two clear matches and the last-sum flag.
+* Top IR drop (`signoff/pending`, kve:ir; `runs/08_top_ir_partitions.rst`).
+  With each partition's 206.9 mW counted, the top's sign-off check reads VDD
+  14.48% and VSS 15.10% against the top's 1.8% share. The check loads a
+  partition at one terminal at its centre, so most of its current enters
+  through one M7 strap; `scripts/check_top_ir.py`, which spreads the load
+  along the partitions' pins, still reads VDD 4.82% and VSS 8.08%, and the
+  summed drop of both levels at 1.25 times the workload's power is VDD
+  6.64% and VSS 10.73% against 3%. Probes of denser M8 and M9 grids reach
+  2.33% and 2.94% at best; the share is met only with partition power at
+  or below about 126 mW (the partitions draw 5.2 W/mm2, where the
+  specification's estimate plans 2.5 W/mm2). The whole top run read the
+  pending file before the kve:ir row existed, so its verdict is FAIL on
+  ir rather than open.
+* SRAM power counted twice (`signoff/pending`, limits-macro-power). The
+  locked power settings add the specification's power of each SRAM to the
+  power that its Liberty view already gives, so a partition's SRAMs count
+  181.5 mW where the specification estimates 63 mW. With the SRAMs at the
+  specification's figures alone (88.4 mW a partition), the own check reads
+  VDD 2.06% and VSS 3.46% on the present grid, and 1.00% and 1.26% on the
+  best probed grid, which has not been built or checked beyond this.
+* Partition mutants: 25 of 30 caught against the 85% bar (26). No test
+  that follows the interface reaches the five survivors; the reasons are in
+  `runs/signoff/kve_part_mutants.txt`.
+* The top's levels check needs a whole partition run that passes; the
+  partition stays open on mutants (`signoff/pending`, kve:levels).
+* The top's mutant survivors (4 of 30 over all and 3 of 20 in control) pass
+  the bars; each was applied to a private copy of the RTL and activated, and
+  no port-level sequence of the interface shows it. One of them (a lane's
+  clear_in_match) is seen only by the lane's own assertion, which the mutant
+  check does not run, and the case that reaches it is not in the bench,
+  which is near its 40 s budget.
 * The lock's planned cell counts are twice the specification's
   (`signoff/pending`, limits-cells).
 
@@ -109,10 +128,14 @@ Weaknesses found and not yet mended:
   the partitions' insertion delay, so every port path pays about 100 ps of
   derated skew against its reference register (runs/06_top_port_paths.rst).
   The top's hold slack at sign-off is +1.0 ps on run 20.
-* The grid generator drops, without a message, a strap that lies closer
-  than about 2.4 um to another strap of its layer; `flow/kve/grid.tcl`
-  keeps its straps that far apart, and nothing checks the strap count
-  against the script other than the feed-point list that follows the DEF.
+* The grid generator drops, without a message, a strap that lies 2.0 um or
+  less from another strap of its layer; `flow/kve/grid.tcl` keeps its
+  straps 2.4 um apart, and nothing checks the strap count against the
+  script other than the feed-point list that follows the DEF.
+* The sign-off IR check loads a hardened partition at one point, which
+  overstates the top's drop about threefold on this design; the own check
+  stands in, and its top-row figures spread the top's own load by area, so
+  single hot cells are not seen.
 * The layout tool's timer keeps one clock a port, so the flow reads the test
   clock's paths between the core and register trees about 25 ps better than
   sign-off does; the ECO pads those registers by a fixed margin instead.
@@ -120,7 +143,7 @@ Weaknesses found and not yet mended:
   reset comes one flop after the top units', so at power-up it holds random
   values for four cycles, and two random low values in a row could start
   their checks early, as happened in the allocator. No run has shown it
-  (the top's gate-level check passes 24 of 24 from random starts).
+  (the gate-level checks pass 24 of 24 from random starts at both levels).
 * The flag that starts each unit's checks after reset repeats in seven
   units (three with the six-cycle form, four with the two-cycle form),
   where one shared simulation-only module would serve.
@@ -152,7 +175,8 @@ netlists and every own check's bad input.
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
 hand-off views, runs the whole sign-off of the partition and then of the
 top, and runs the own checks (floorplan, scan shift, four-state reset, flat
-timing and summed IR drop). It runs outside CI.
+timing, the top grid's IR drop with the partitions' load spread, and the
+summed IR drop). It runs outside CI.
 
 `build/` is where everything is built; make it a link to a scratch folder if
 the checkout is on a small disk.
@@ -162,7 +186,7 @@ the checkout is on a small disk.
 The project needs the sign-off command `signoff`, which judges what the
 project builds, and the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, with their versions and the step each one
-runs. OpenROAD draws the pictures and KLayout merges the GDS.
+runs. The own checks need Python 3 with numpy. OpenROAD draws the pictures and KLayout merges the GDS.
 
 ## Contents
 
@@ -173,7 +197,7 @@ runs. OpenROAD draws the pictures and KLayout merges the GDS.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts by stage and level |
 | `tools/` | Tool commands, synthesis script, hooks and versions |
-| `scripts/`, `checks.mk` | Own checks: floorplan, scan shift, four-state reset, flat timing, IR total, flow results |
+| `scripts/`, `checks.mk` | Own checks: floorplan, scan shift, four-state reset, flat timing, top grid IR, IR total, flow results |
 | `signoff/`, `designs/` | Sign-off configuration, the top's feed points and the open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, their records and excerpts of the sign-off reports |
