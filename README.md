@@ -85,6 +85,8 @@ Closed (each figure from the runs named in the table above):
   home folder (46 minutes, both levels to GDS, equivalence of both final
   netlists, every bad input), and rebuilt the final netlists of both levels
   byte for byte (the same MD5 sums as the layouts of runs 20 and 21).
+  The later change to the IR scripts (commit 1acd437) was run through
+  `make check-bad-inputs` and `check-ir-arithmetic` only.
 
 Open:
 
