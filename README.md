@@ -102,7 +102,8 @@ Open:
   or below about 126 mW (the partitions draw 5.2 W/mm2, where the
   specification's estimate plans 2.5 W/mm2). The whole top run read the
   pending file before the kve:ir row existed, so its verdict is FAIL on
-  ir rather than open.
+  ir rather than open; the ir check rerun alone with the row reads the
+  same figures and is open (`runs/signoff/kve_run20_second.txt`).
 * SRAM power counted twice (`signoff/pending`, limits-macro-power). The
   locked power settings add the specification's power of each SRAM to the
   power that its Liberty view already gives, so a partition's SRAMs count
