@@ -1,6 +1,8 @@
 # Baitfish-KVE top level: the specification's limits
 kind = "block"
 kit = "asap7"
+# cells is the basis of the size check (synthesized cells at most 1.5 times it),
+# set at twice this level's estimate of 42,000 cells; the planned size is the specification's.
 cells = 84000
 
 [timing]
@@ -72,6 +74,8 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
+# Each SRAM's power for IR, accessed every cycle (an estimate). The power check
+# adds it to each instance, on top of any power the macro's Liberty view gives.
 macro_mw.fakeram7_2048x39 = 3.5
 
 [[goal]]
@@ -81,3 +85,8 @@ max = 256
 [[goal]]
 figure = "bench_victim_latency"
 max = 40
+
+# The die fixed at RTL freeze: 850 x 425 um around the four partitions and the top band.
+[[goal]]
+figure = "die_area_um2"
+max = 361250

@@ -1,6 +1,8 @@
 # Baitfish-KVE partition: the specification's limits
 kind = "block"
 kit = "asap7"
+# cells is the basis of the size check (synthesized cells at most 1.5 times it),
+# set at twice this level's estimate of 62,000 cells; the planned size is the specification's.
 cells = 124000
 
 [[timing.clock]]
@@ -24,7 +26,14 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
+# Each SRAM's power for IR, accessed every cycle (an estimate). The power check
+# adds it to each instance, on top of any power the macro's Liberty view gives.
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
+
+# The outline fixed at RTL freeze from the placed, hold-repaired partition at 63%: 202.5 x 197.1 um.
+[[goal]]
+figure = "die_area_um2"
+max = 39913
