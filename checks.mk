@@ -198,6 +198,8 @@ check-bad-inputs:
 	  --out $(BAD_DIR)/top_ir_broken.json
 	$(EXPECT_FAIL) "is a 'point' load run; only the distributed load gives the top's term" $(BAD_DIR)/ir_point_load.log \
 	  $(IR_CHECK) --part $(CASES)/ir_total/within/kve_part/report.json --top-ir $(CASES)/top_ir/point_load.json
+	$(EXPECT_FAIL) "braces do not balance after stripping" $(BAD_DIR)/macro_liberty.log \
+	  $(PYTHON) scripts/macro_liberty.py --lib $(CASES)/macro_liberty/unclosed.lib --out $(BAD_DIR)/unclosed.lib
 
 .PHONY: check-scan check-scan-kve_part check-scan-kve check-four-state check-flat-timing \
         check-ir-total check-ir-arithmetic check-top-ir check-bad-inputs

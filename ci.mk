@@ -14,7 +14,7 @@ CI_FLOW_TARGETS ?= final-kve_part views-kve_part final-kve
 # Bench, coverage and mutants
 # ============================================================================
 
-ci-function-%:
+ci-function-%: macro-libs
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-$*
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
@@ -42,7 +42,7 @@ ci-flow-results: ci-flow
 # Constraints and taps on the placed design
 # ============================================================================
 
-ci-early-%: ci-flow
+ci-early-%: ci-flow macro-libs
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(CI_DIR)/early-$*
 
 ci-early: $(addprefix ci-early-,$(CI_LEVELS))

@@ -35,12 +35,29 @@ handoff-%: final-%
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # ============================================================================
+# SRAM views for the power check
+# ============================================================================
+
+# The kit's SRAM views carry placeholder internal power, and the locked power
+# settings add the specification's figure of each SRAM on top. Sign-off reads
+# copies without the power groups, so each SRAM counts once, at that figure.
+MACRO_LIBS := $(foreach macro,$(sort $(MACROS_kve_part) $(MACROS_kve)),$(BUILD)/macro_libs/$(macro).lib)
+
+$(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	python3 -B scripts/macro_liberty.py --lib $< --out $@
+
+macro-libs: $(MACRO_LIBS)
+
+.PHONY: macro-libs
+
+# ============================================================================
 # Whole sign-off from a clean checkout
 # ============================================================================
 
 # The partition is signed off first, because the top's check of levels
 # reads the partition's run under build/signoff.
-signoff: handoff
+signoff: handoff macro-libs
 	signoff run signoff/kve_part.toml
 	signoff run signoff/kve.toml
 	$(MAKE) check-floorplan equiv

@@ -10,6 +10,11 @@ include = ["signoff/kve.limits.toml", "signoff/kve_power.toml"]
 patience = 6
 design  = "designs/kve.json"
 
+# The partition's sign-off run, whose verdict the levels check reads and
+# whose power the top's power and IR checks count for each copy.
+[vars]
+part_run = "build/signoff/kve_part"
+
 [files]
 synth = "build/kve/1_synth.v"
 def   = "build/kve/6_final.def"
@@ -43,31 +48,40 @@ name = "capture"
 sdc  = ["constraints/kve_capture.sdc"]
 
 # ---------------------------------------------------------------- macros
+# Each kit SRAM is read from a copy of its view without the placeholder
+# internal power (make macro-libs), so the power check counts it once, at
+# the specification's figure in [power] macro_mw.
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = "build/macro_libs/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
+lib   = "build/macro_libs/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
+lib   = "build/macro_libs/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
+lib   = "build/macro_libs/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_2048x39"
+lib   = "build/macro_libs/fakeram7_2048x39.lib"
 model = ["tb/models/fakeram7_2048x39.sv"]
 
 [[macro]]
-name = "kve_part"
-lef  = "build/kve_part/views/kve_part.lef"
-gds  = "build/kve_part/6_final.gds"
-lib  = { slow = "build/kve_part/views/kve_part_SS.lib", typical = "build/kve_part/views/kve_part_TT.lib", fast = "build/kve_part/views/kve_part_FF.lib" }
+name   = "kve_part"
+report = "$part_run/report.json"
+lef    = "build/kve_part/views/kve_part.lef"
+gds    = "build/kve_part/6_final.gds"
+lib    = { slow = "build/kve_part/views/kve_part_SS.lib", typical = "build/kve_part/views/kve_part_TT.lib", fast = "build/kve_part/views/kve_part_FF.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

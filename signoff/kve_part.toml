@@ -47,28 +47,36 @@ name = "capture"
 sdc  = ["constraints/kve_part_capture.sdc"]
 
 # ---------------------------------------------------------------- macros
+# Each kit SRAM is read from a copy of its view without the placeholder
+# internal power (make macro-libs), so the power check counts it once, at
+# the specification's figure in [power] macro_mw.
 # The kit ships no model for fakeram7_128x64 and one with the wrong pins for
 # fakeregfile_128x64; the others OR their writes into the array.
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = "build/macro_libs/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
+lib   = "build/macro_libs/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
+lib   = "build/macro_libs/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
+lib   = "build/macro_libs/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # The slot maps stand in the top's RTL, which the bench builds around the
 # partition.
 [[macro]]
 name  = "fakeram7_2048x39"
+lib   = "build/macro_libs/fakeram7_2048x39.lib"
 model = ["tb/models/fakeram7_2048x39.sv"]
 
 # ---------------------------------------------------------------- scan
