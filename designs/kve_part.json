@@ -3,6 +3,7 @@
   "files": [
     "rtl/kve_pkg.sv",
     "rtl/kve_sync.sv",
+    "rtl/kve_check_start.sv",
     "rtl/kve_clock_gate.sv",
     "rtl/kve_sram_rf128x64.sv",
     "rtl/kve_sram_sp128x64.sv",

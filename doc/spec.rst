@@ -812,6 +812,17 @@ Heap                               No two operations issue in one slot, the heap
                                    empty heap
 =================================  ==================================================
 
+A unit's assertions are enabled at the first release of its reset after its reset
+source has been seen asserted and then released, with known values and while the
+unit was in reset. The source is ``rst_core_n`` for the top level's units. For the
+partition's units it is the partition's ``rst_n``, because the partition is also
+elaborated alone, and its assertion counts only after five low edges in a row.
+Five registers of the top level can still hold power-up values at the first clock
+edge (the synchronizer's last release stage, which a reset that is low from time
+zero clears only at that edge, and the four plain stages after it), so a shorter
+low can come from them. A core reset of the minimum 4 cycles holds ``rst_n`` low
+for 6 edges.
+
 The testbench must also run in the four-state simulator, where no control output
 may be unknown after reset. The project's own checks cover a scan shift through
 every chain, flat timing across the hierarchy, the sum of both levels' static

@@ -591,24 +591,16 @@ module kve_alloc
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
-  // Flip-flops power up in any state, and the synchronized reset reaches
-  // this unit three cycles after the reset input, holding any value until
-  // then. The checks start once the reset has been low at six edges in a
-  // row, so that at least three of them are the real reset and every
-  // register here has been reset.
-  logic [2:0] rst_low_count = 3'd0;
-  logic checks_on = 1'b0;
+  // The source is the core reset synchronizer's input, reached by an upward
+  // reference, because the bench drives it from time zero.
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      rst_low_count <= 3'd0;
-    end else if (rst_low_count != 3'd6) begin
-      rst_low_count <= rst_low_count + 3'd1;
-    end
-    if (!rst_n && rst_low_count >= 3'd5) begin
-      checks_on <= 1'b1;
-    end
-  end
+  kve_check_start u_check_start (
+    .clk          (clk),
+    .source_rst_n (u_core_reset_sync.rst_async_n),
+    .rst_n        (rst_n),
+    .checks_on    (checks_on)
+  );
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin

@@ -583,18 +583,22 @@ module kve_lane
   assign sum_read_done   = sum_valid && !sum_join && !sum_forward;
 
 `ifndef SYNTHESIS
-  // Flip-flops power up in any state, and the synchronized reset asserts a
-  // few cycles after the reset input. The checks start after two cycles of
-  // reset, once every register here has been reset.
-  logic rst_n_q = 1'b1;
-  logic checks_on = 1'b0;
+  // The source is the partition's reset input, reached by an upward
+  // reference, because the top level's reset input is out of reach when
+  // the partition is elaborated alone. Five registers of the top level
+  // can still hold power-up values at the first edge: the synchronizer's
+  // last release stage, which a reset that is low from time zero clears
+  // only at that edge, and the four plain stages after it.
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
-    if (!rst_n && !rst_n_q) begin
-      checks_on <= 1'b1;
-    end
-  end
+  kve_check_start #(
+    .SOURCE_STAGES (5)
+  ) u_check_start (
+    .clk          (clk),
+    .source_rst_n (kve_part.rst_n),
+    .rst_n        (rst_n),
+    .checks_on    (checks_on)
+  );
 
   a_no_write_in_flight: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     mem_wr_en |-> !((pair_read_done && pair_word == mem_wr_addr) ||

@@ -142,14 +142,12 @@ Weaknesses found and not yet mended:
 * The layout tool's timer keeps one clock a port, so the flow reads the test
   clock's paths between the core and register trees about 25 ps better than
   sign-off does; the ECO pads those registers by a fixed margin instead.
-* The partition units' checks still start after two cycles of reset. Their
-  reset comes one flop after the top units', so at power-up it holds random
-  values for four cycles, and two random low values in a row could start
-  their checks early, as happened in the allocator. No run has shown it
-  (the gate-level checks pass 24 of 24 from random starts at both levels).
-* The flag that starts each unit's checks after reset repeats in seven
-  units (three with the six-cycle form, four with the two-cycle form),
-  where one shared simulation-only module would serve.
+* The partition units' assertions start once the partition's reset input
+  has been low at five edges in a row and then released, because the top's
+  reset input cannot be named when the partition is elaborated alone and
+  five top-level stages can hold power-up values at the first edge. A core
+  reset that is not asserted at power-up can still start them early from
+  some power-up states; the benches always assert it from time zero.
 
 ## RTL freeze
 
