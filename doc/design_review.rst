@@ -165,6 +165,29 @@ is recorded yet, the entry says so.
      - Removed. The run list covers release, rollback and clears while their
        word is in flight.
      - The run list in the Specification, section 13.1.
+   * - R11
+     - The sign-off mutant check left a stuck-at-0 on the second entry of a
+       lane's clear queue (``clear_kept[1]`` in ``kve_lane``) undetected in
+       every run, because no sequence at the top level's ports fills that
+       entry.
+     - Minor
+     - No change. A head takes one operation at a time and the top level
+       registers ``alloc_valid``, so clears to one lane come at least 4
+       cycles apart. A clear waits only while the write port carries a
+       write-back, which it does for at most 3 cycles in a row (an odd beat
+       closes the merge register, the next word and a restart at beat 0
+       each replace it, and a pause then drains it). Each clear has therefore
+       left the queue when the next one for its lane arrives. The entry is
+       kept because the partition's ports allow a head's next operation at
+       the third edge after the last (Interface Specification, section 9.2),
+       and clears 3 cycles apart can meet a waiting one.
+     - A probe on a copy of the bench, bound to every lane, found the entry
+       empty in all 12 runs, with clears to one lane at least 4 cycles apart
+       and at most 2 cycles waiting. It fired on a copy of the lane whose
+       clears also wait for a clean merge register. The bench itself carries
+       no such probe, because the sign-off design check refuses any reference
+       from the bench into the design, and the mutant stays a survivor
+       (runs/signoff/kve_part_mutants.txt).
    * - S1
      - A heap score read can address the word that the lane writes in the same
        cycle. The macro then returns unknown bits, so a key could be formed

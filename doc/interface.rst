@@ -512,6 +512,29 @@ For the function, a BIST run acts like a core reset:
 while any of the five BIST controllers runs, and ``BIST_DONE`` rises when all five
 have finished.
 
+7.4 Readies after a reset
+-------------------------
+
+Every ready output rises at a fixed edge after its reset port is released. Edge 0
+is the first rising edge of ``clk_core`` that samples the reset port high. The
+table below gives, for each ready, the first edge at which it is 1, which is also
+the first edge at which a transfer or operation can take place.
+
+==================================  ==============  ==========
+Ready                               Reset port      First edge
+==================================  ==============  ==========
+``prob_ready``, ``cmd_ready``       ``rst_core_n``  11
+``alloc_ready`` of ``kve_part``     ``rst_n``       3
+==================================  ==============  ==========
+
+At the top level the release passes the synchronizer's four flops at edges 0 to 3,
+the core logic reset at edge 4 and the partitions' reset stage at edge 5. Each
+partition registers it at edges 6 and 7 and reports ``rst_done`` after edge 7. The
+top level registers the four ``rst_done`` bits at edge 8 and its ports-up flag at
+edge 9, and the ready flops load 1 at edge 10. Inside the partition, ``rst_n`` is
+registered at edge 0, the head engines, heap and victim search leave reset at
+edge 1, and the ready register loads 1 at edge 2, which is edge 8 of the top level.
+
 8 Collisions and ordering
 =========================
 

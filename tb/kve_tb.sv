@@ -264,6 +264,9 @@ module kve_tb;
   // rst_core_n falls, because the reset synchronizer takes two edges and the
   // port registers clear on the third. From the next edge on, none may.
   localparam int CUT_EDGE       = 3;
+  // First edge with prob_ready and cmd_ready at 1, counted from the first
+  // edge that samples rst_core_n high
+  localparam int READY_EDGE     = 11;
   localparam int GAP            = 64;
   localparam int IDLE_TIMEOUT   = 60000;
   localparam int REG_TIMEOUT    = 200;
@@ -373,6 +376,7 @@ module kve_tb;
   bit                     bist_blocked     = 1'b0;
   bit                     bist_pending     = 1'b0;
   int                     core_reset_edges = 0;
+  int                     release_edges    = -1;
   longint                 ports_up_cycle   = 0;
   bit                     first_access     = 1'b0;
 
@@ -436,10 +440,13 @@ module kve_tb;
     if (cycle > max_cycles)
       fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
 
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       core_reset_edges++;
-    else
+      release_edges = -1;
+    end else begin
       core_reset_edges = 0;
+      release_edges++;
+    end
 
     // Outputs are not judged until the first reset has acted.
     if (!judging) begin
@@ -462,6 +469,9 @@ module kve_tb;
           fail("prob_ready or cmd_ready high while rst_core_n is asserted");
         if (!(prob_ready && cmd_ready))
           fail("prob_ready and cmd_ready do not rise together");
+        if (!bist_blocked && release_edges != READY_EDGE)
+          fail($sformatf("readies rose at edge %0d after the core reset release, expected %0d",
+                         release_edges, READY_EDGE));
         if (bist_blocked)
           model.reset(1'b0);
         blocked        = 1'b0;
@@ -723,10 +733,15 @@ module kve_tb;
     reg_expect(REG_STEP_COUNT, 32'(model.steps_ended), 32'hFFFF_FFFF);
   endtask
 
-  task automatic run_bist();
-    logic [31:0] status;
-    int          polls;
-    longint      start_cycle;
+  // A transient run also sets the fault of every fakeram_256x128 while it
+  // runs, and removes it before the ports come up.
+  task automatic run_bist(bit transient = 1'b0);
+    logic [31:0]  status;
+    int           polls;
+    longint       start_cycle;
+    logic [127:0] expected;
+
+    expected = fail_expected | (transient ? fault_bits("fakeram_256x128") : '0);
 
     bist_pending = 1'b1;
     start_cycle  = cycle;
@@ -742,6 +757,7 @@ module kve_tb;
       fail($sformatf("STATUS %h while BIST runs, expected 00000001", status));
     blocked      = 1'b1;
     bist_blocked = 1'b1;
+    fakeram_256x128_fault::transient = transient;
 
     polls = 0;
     do begin
@@ -751,16 +767,18 @@ module kve_tb;
       if (polls > 1000)
         fail("BIST_DONE never set");
     end while (status[0] || !status[1]);
-    if (status[2] !== (fail_expected != '0))
-      fail($sformatf("STATUS BIST_FAIL %0d with a fault in %s", status[2],
-                     (mem_fault == "") ? "no macro" : mem_fault));
+    fakeram_256x128_fault::transient = 1'b0;
+    if (status[2] !== (expected != '0))
+      fail($sformatf("STATUS BIST_FAIL %0d with a fault in %s%s", status[2],
+                     (mem_fault == "") ? "no macro" : mem_fault,
+                     transient ? " and a transient one in fakeram_256x128" : ""));
     for (int w = 0; w < 4; w++)
-      reg_expect(8'(REG_BIST_FAIL0 + 4 * w), fail_expected[32*w +: 32], 32'hFFFF_FFFF);
+      reg_expect(8'(REG_BIST_FAIL0 + 4 * w), expected[32*w +: 32], 32'hFFFF_FFFF);
     wait_ports_up();
     if (ports_up_cycle - start_cycle < 20480)
       fail($sformatf("BIST run of %0d cycles, shorter than 10 accesses to each of 2,048 words",
                      ports_up_cycle - start_cycle));
-    reg_expect(REG_STATUS, (fail_expected != '0) ? 32'h16 : 32'h12, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, (expected != '0) ? 32'h16 : 32'h12, 32'hFFFF_FFFF);
     reg_expect(REG_CTRL, '0, 32'hFFFF_FFFF);
   endtask
 
@@ -1276,8 +1294,9 @@ module kve_tb;
     reg_expect(8'hFC, '0, 32'hFFFF_FFFF);
     check_step_count();
 
-    // BIST in mid-step with prefill records flowing. Commands and a realigned
-    // stream wait at the ports while it runs.
+    // BIST in mid-step with prefill records flowing, and a transient fault
+    // besides the permanent one. Commands and a realigned stream wait at the
+    // ports while it runs.
     stim.set_profile(P_RANDOM);
     for (int h = 0; h < HEADS; h += 3)
       stim.send_prefill(h, 300);
@@ -1285,7 +1304,7 @@ module kve_tb;
     stim.queue_step();
     wait_beat(90);
     fork
-      run_bist();
+      run_bist(1'b1);
       begin
         wait_cycles(400);
         for (int h = 1; h < HEADS; h += 4)
@@ -1301,6 +1320,10 @@ module kve_tb;
     exact_step(P_RANDOM);
     exact_step(P_SPARSE);
     check_step_count();
+
+    // The transient fault is gone, and its fail bits must not outlive the
+    // run that found it.
+    run_bist();
   endtask
 
   // ---------------------------------------------------------------- stalls

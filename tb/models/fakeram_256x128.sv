@@ -2,6 +2,12 @@
 // fakeram_256x128.sv  Behavioural model of the 256 x 128 single-port SRAM
 // ============================================================================
 
+// The bench sets and clears this flag while a run goes on, for a fault that
+// shows in one BIST run and not the next.
+package fakeram_256x128_fault;
+  bit transient = 1'b0;
+endpackage
+
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -16,8 +22,9 @@ module fakeram_256x128 (
   // No reset and no initial value, so the array starts unknown.
   logic [127:0] mem [0:DEPTH-1];
 
-  // Fault injection for BIST tests. With +mem_fault=fakeram_256x128, bit 0 of
-  // word 1 reads as 1 in every instance of this macro.
+  // Fault injection for BIST tests. With +mem_fault=fakeram_256x128, or
+  // while the transient flag is set, bit 0 of word 1 reads as 1 in every
+  // instance of this macro.
   function automatic bit fault_selected();
     string name;
     return $value$plusargs("mem_fault=%s", name) && name == "fakeram_256x128";
@@ -30,7 +37,7 @@ module fakeram_256x128 (
   // write is possible, the whole array unknown.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0) begin
-      rd_out <= mem[addr_in] | 128'(fault_on && addr_in == 1);
+      rd_out <= mem[addr_in] | 128'((fault_on || fakeram_256x128_fault::transient) && addr_in == 1);
     end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
       mem[addr_in] <= wd_in;
     end else if (ce_in !== 1'b0) begin
