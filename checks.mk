@@ -153,6 +153,22 @@ check-top-ir:
 	  status=$$?; grep -E "^(VDD|VSS|rail|TOP IR)|solved|estimate" $(TOP_IR_RESULT:.json=.log); test $$status -eq 0
 
 # ============================================================================
+# Top grid against its plan
+# ============================================================================
+
+# The grid generator drops a strap that lies too near another strap without
+# a message, so the placed top's straps and partition pin vias are counted
+# against the requests that flow/kve/grid.tcl wrote to its plan.
+GRID_DEF      ?= $(BUILD)/kve/3_place.def
+GRID_PLAN     ?= $(BUILD)/kve/grid_plan.txt
+GRID_PART_LEF ?= $(BUILD)/kve_part/views/kve_part.lef
+
+GRID_CHECK = $(PYTHON) scripts/check_grid.py --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+check-grid:
+	$(GRID_CHECK) --def $(GRID_DEF) --plan $(GRID_PLAN) --part-lef $(GRID_PART_LEF)
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -164,6 +180,11 @@ FOUR_STATE_CASE = $(PYTHON) scripts/check_four_state.py --file rtl/kve_pkg.sv \
   --parts 1 --work $(BAD_DIR)/four_state --sim "$(SIM_RTL)"
 
 TOP_IR_CASE = $(TOP_IR_CHECK) --part-lef $(CASES)/top_ir/kve_part.lef --supply 0.63 --part-power 1 --top-power 0.1
+
+# The intact case must pass, so that each planted fault is the only cause of
+# its failure.
+GRID_CASE = $(GRID_CHECK) --plan $(CASES)/grid_plan/grid_plan.txt --part-lef $(CASES)/grid_plan/kve_part.lef \
+  --partitions 1
 
 check-bad-inputs: THREADS = $(CHECK_THREADS)
 check-bad-inputs:
@@ -200,6 +221,13 @@ check-bad-inputs:
 	  $(IR_CHECK) --part $(CASES)/ir_total/within/kve_part/report.json --top-ir $(CASES)/top_ir/point_load.json
 	$(EXPECT_FAIL) "braces do not balance after stripping" $(BAD_DIR)/macro_liberty.log \
 	  $(PYTHON) scripts/macro_liberty.py --lib $(CASES)/macro_liberty/unclosed.lib --out $(BAD_DIR)/unclosed.lib
+	$(GRID_CASE) --def $(CASES)/grid_plan/grid.def > $(BAD_DIR)/grid_intact.log || { cat $(BAD_DIR)/grid_intact.log; exit 1; }
+	$(EXPECT_FAIL) "M8 VDD strap at y=15.760 \(grid core, plan line 5\) is missing from the DEF" \
+	  $(BAD_DIR)/grid_missing_strap.log $(GRID_CASE) --def $(CASES)/grid_plan/missing_strap.def
+	$(EXPECT_FAIL) "M8 VDD strap at y=20.000, width 2.000, .* is planned by no request" \
+	  $(BAD_DIR)/grid_extra_strap.log $(GRID_CASE) --def $(CASES)/grid_plan/extra_strap.def
+	$(EXPECT_FAIL) "u_part0 VDD: M6 pin meets M7 strap at x=15.104 y=9.537 without a via" \
+	  $(BAD_DIR)/grid_missing_via.log $(GRID_CASE) --def $(CASES)/grid_plan/missing_via.def
 
 .PHONY: check-scan check-scan-kve_part check-scan-kve check-four-state check-flat-timing \
-        check-ir-total check-ir-arithmetic check-top-ir check-bad-inputs
+        check-ir-total check-ir-arithmetic check-top-ir check-grid check-bad-inputs

@@ -52,7 +52,7 @@ ci-early: $(addprefix ci-early-,$(CI_LEVELS))
 # ============================================================================
 
 ci-floorplan: ci-flow
-	$(MAKE) check-floorplan check-power-sources
+	$(MAKE) check-floorplan check-power-sources check-grid
 
 ci-equiv: ci-flow
 	$(MAKE) equiv

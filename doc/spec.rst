@@ -625,12 +625,14 @@ Level      Layers
 kve_part   M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um,
            and M5 straps at 2.16 um over each macro. The supply pins are the
            M6 straps
-kve        M7 straps that meet the partitions' M6 pins; on M9 under every
-           bump column and on M8 under every bump row a group of two 1.6 um
-           straps of each net (VDD to the west or south of the bump centre,
-           VSS to the east or north), and a second group half a bump pitch
-           on, between the bumps, so that the edge strips of the core are
-           near straps of both nets
+kve        M7 straps at 10.8 um over the band and at 5.4 um over each
+           partition, where they meet the partition's M6 pins. M8 straps of
+           2.0 um, the layer's width limit, at 8.4 um a net over the whole
+           core, VSS lowest. On M9 under every bump column a 10.3 um VDD strap
+           under the west half of the pad and a 10.3 um VSS strap under the
+           east half, a second such pair half a bump pitch on, between the
+           bumps, and a 9.24 um VSS strap along the west core edge. Every gap
+           between straps of one layer is 2.2 um
 =========  ==================================================================
 
 Signals use M1 to M6 in a partition and M1 to M7 in the top level. M8 and M9
@@ -714,20 +716,22 @@ head is empty when it ends.
 12 Sizes
 ========
 
-The sizes are given below. The cell counts are the plan's estimates, and the
-flip-flop counts are those of the first trial placement, which set the scan
-chain counts. The frozen RTL synthesizes to 76,862 cells a partition with
-19,550 flip-flops, and to 33,681 cells at the top with 12,825 flip-flops
-(counts of the synthesis reports, macro and partition instances included),
-about 341,000 cells in all, as runs/01_first_synthesis.rst records.
+The sizes are given below. The planned cell counts are the plan's estimates,
+and the flip-flop counts are those of the first trial placement, which set the
+scan chain counts. The synthesized counts are those of the sign-off size check
+on the frozen RTL (runs/signoff.csv), 19,550 flip-flops a partition and 12,825
+at the top. The size check holds each level's synthesized cells to at most 1.5
+times its basis, which the limits set at twice the planned count (124,000 a
+partition and 84,000 at the top), so the partition may reach 186,000 cells and
+the top 126,000.
 
-=====================  ============  ===========  ======  =================
-Level                  Cells (plan)  Flip-flops   Macros  Macro area (um2)
-=====================  ============  ===========  ======  =================
-kve_part (each of 4)   62,000        19,900       23      10,132
-kve (own logic)        42,000        13,600       8       27,096
-All levels             290,000       93,200       100     67,625
-=====================  ============  ===========  ======  =================
+=====================  ============  =============  ===========  ======  =================
+Level                  Cells (plan)  Cells (synth)  Flip-flops   Macros  Macro area (um2)
+=====================  ============  =============  ===========  ======  =================
+kve_part (each of 4)   62,000        76,839         19,900       23      10,132
+kve (own logic)        42,000        33,669         13,600       8       27,096
+All levels             290,000       341,025        93,200       100     67,625
+=====================  ============  =============  ===========  ======  =================
 
 The top level's macro area is 8 x 20.33 x 166.6 um. The sizing parameter is the
 number of head engines a partition, planned at 4 and accepted from 2 to 4. It is

@@ -594,13 +594,12 @@ def build_network(args, design, net, kit, partitions, macros_lef, part_master, s
         used_cuts.add(cut)
         box = via["box"]
         span_x, span_y = box[2] - box[0], box[3] - box[1]
-        if max(span_x, span_y) > strip_length:
-            axis = 0 if span_x >= span_y else 1
-            low = wires.find(below, x, y, axis)
-            high = wires.find(above, x, y, axis)
-            if low is None or high is None:
-                raise CheckError(f"net {net}: via array {name} at ({x / units:.3f}, {y / units:.3f}) "
-                                 f"is not on a {below} and a {above} wire along it")
+        # A long array between two wires along it is spread over its span. One
+        # where wide straps cross at right angles is a single link.
+        axis = 0 if span_x >= span_y else 1
+        low = wires.find(below, x, y, axis)
+        high = wires.find(above, x, y, axis)
+        if max(span_x, span_y) > strip_length and low is not None and high is not None:
             centre = x if axis == 0 else y
             first = centre + (box[0] if axis == 0 else box[1])
             last = centre + (box[2] if axis == 0 else box[3])

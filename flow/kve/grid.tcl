@@ -8,21 +8,34 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ---------------------------------------------------------------- strap plan
+# Each strap request is also written to grid_plan.txt with the box of its
+# grid, because the grid generator drops a strap too near another without a
+# message. scripts/check_grid.py counts the DEF's straps against this plan.
+set strap_plan [open $results/grid_plan.txt w]
+puts $strap_plan "# grid, its box in um (x0 y0 x1 y1), add_pdn_stripe options"
+
+proc add_planned_stripe {args} {
+  set grid [lindex $args [expr {[lsearch -exact $args -grid] + 1}]]
+  set box $::strap_area($grid)
+  set area {}
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    lappend area [format %.3f [expr {double($value) / $::dbu}]]
+  }
+  puts $::strap_plan [concat [list $grid] $area $args]
+  add_pdn_stripe {*}$args
+}
+
 # ---------------------------------------------------------------- strap groups
-# Under every bump column two VDD straps fill the west half of the pad and two
-# VSS straps the east half; under every bump row the same holds on M8, VDD
-# below the centre and VSS above. A second group sits half a bump pitch
-# further on, between the bumps, so that the strips along the core edges
-# and the cells between bumps are near a strap of each net; the south and
-# north edge strips get an M8 group of their own this way. Straps stay at
-# 1.6 um, below the 2 um width limit of M8. The grid generator drops a
-# strap that lies closer than about 2.4 um to another strap of its layer
-# (1.0 um and 2.0 um gaps lost every second strap), so the straps keep
-# 2.4 um apart, across the centre too.
-set group_width      1.6
-set group_space      2.4
-set group_count      2
-set group_gap        1.2
+# Under every bump column one M9 strap of VDD fills the west half of the pad
+# and one of VSS the east half. A second pair sits half a bump pitch further
+# on, between the bumps, so that M9, which has no width limit, covers about
+# 80% of the core. The grid generator drops, without a message, a strap that
+# lies 2.0 um or less from another strap of its layer, so every gap is 2.2 um.
+set group_width      10.3
+set group_space      2.2
+set group_count      1
+set group_gap        1.1
 set group_pitch      [expr {$bump_pitch / 2.0}]
 
 # Centres of the straps of one group, the first of each net nearest the
@@ -33,22 +46,32 @@ proc add_bump_groups {grid layer first origin} {
   for {set strap 0} {$strap < $::group_count} {incr strap} {
     set vdd [expr {$first - $near - $strap * $step - $origin}]
     set vss [expr {$first + $near + $strap * $step - $origin}]
-    add_pdn_stripe -grid $grid -layer $layer -width $::group_width -pitch $::group_pitch \
+    add_planned_stripe -grid $grid -layer $layer -width $::group_width -pitch $::group_pitch \
       -offset $vdd -nets VDD
-    add_pdn_stripe -grid $grid -layer $layer -width $::group_width -pitch $::group_pitch \
+    add_planned_stripe -grid $grid -layer $layer -width $::group_width -pitch $::group_pitch \
       -offset $vss -nets VSS
   }
 }
 
 # ---------------------------------------------------------------- core grid
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.30
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6   -pitch 10.8 -offset 1.0
-add_bump_groups core M8 [expr {$bump_y0 - $group_pitch}] $core_y0
+set strap_area(core) [[block] getCoreArea]
+add_planned_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_planned_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_planned_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.30
+add_planned_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_planned_stripe -grid core -layer M7 -width 0.544 -spacing 0.6   -pitch 10.8 -offset 1.0
+
+# M8 carries the current across the bump columns, so it runs at its 2 um
+# width limit over the whole core, VSS lowest.
+add_planned_stripe -grid core -layer M8 -width 2.0 -pitch 8.4 -offset 1.0 -nets VSS
+add_planned_stripe -grid core -layer M8 -width 2.0 -pitch 8.4 -offset 5.2 -nets VDD
+
 add_bump_groups core M9 $bump_x0 $core_x0
+
+# The pairs start at the first bump column, which leaves the west edge strip
+# without VSS, so a narrower strap fills it up to the core edge.
+add_planned_stripe -grid core -layer M9 -width 9.24 -pitch 50.0 -offset 4.62 -number_of_straps 1 -nets VSS
 
 # pdngen's default cuts break the via spacing rules above M6, so the cut
 # pitch is given for those connections.
@@ -60,10 +83,25 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------- partitions
-# The partitions' supply pins are their M6 straps, met by the top's M7.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells kve_part -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+# The partitions' supply pins are their M6 straps, met by the top's M7 at
+# twice the core's density. A grid of a partition replaces the core's M7
+# over it, so it carries the core's M7 straps as well as those between.
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "kve_part"} {
+    continue
+  }
+  set name [$inst getName]
+  set part_x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+  set phase [expr {fmod($core_x0 + 1.0 - $part_x + 5.4 * 1000, 5.4)}]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name -halo {0 0 0 0}
+  set strap_area($name) [$inst getBBox]
+  add_planned_stripe -grid $name -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset $phase
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
 
 # ---------------------------------------------------------------- slot maps
 define_pdn_grid -name maps -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {1.08 1.08}
 add_pdn_connect -grid maps -layers {M4 M5}
+
+close $strap_plan
