@@ -153,6 +153,45 @@ check-top-ir:
 	  status=$$?; grep -E "^(VDD|VSS|rail|TOP IR)|solved|estimate" $(TOP_IR_RESULT:.json=.log); test $$status -eq 0
 
 # ============================================================================
+# Clock arrival and skew across the hierarchy
+# ============================================================================
+
+# Reads each level's final netlist and the corner's parasitics as the
+# sign-off exported them, so that both come from the layout that was signed
+# off. One corner a session.
+CLOCK_DIR       ?= $(BUILD)/clock
+CLOCK_CORNERS   ?= SS TT FF
+CLOCK_TOP       ?= $(BUILD)/signoff/kve
+CLOCK_PART      ?= $(BUILD)/signoff/kve_part
+CLOCK_FUNC_SDC  ?= constraints/kve_func.sdc
+CLOCK_SHIFT_SDC ?= constraints/kve_shift.sdc
+
+clock_env = PLATFORM=$(PLATFORM) FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(2) FLAT_PART_NETLIST=$(3) \
+  FLAT_TOP_SPEF=$(4) FLAT_PART_SPEF=$(5) CLOCK_FUNC_SDC=$(6) CLOCK_SHIFT_SDC=$(7) \
+  CLOCK_REPORT=$(8).txt CLOCK_SUMMARY=$(8).csv
+
+clock-report-%: THREADS = $(CHECK_THREADS)
+clock-report-%:
+	@mkdir -p $(CLOCK_DIR)
+	rm -f $(CLOCK_DIR)/$*.txt $(CLOCK_DIR)/$*.csv
+	env $(call clock_env,$*,$(CLOCK_TOP)/layout/final.v,$(CLOCK_PART)/layout/final.v,$(CLOCK_TOP)/parasitics/$*.spef,$(CLOCK_PART)/parasitics/$*.spef,$(CLOCK_FUNC_SDC),$(CLOCK_SHIFT_SDC),$(CLOCK_DIR)/$*) \
+	  $(PNR) scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -E "^(clock report|Error)" $(CLOCK_DIR)/$*.log; \
+	  test $$status -eq 0 && grep -q "^clock report: done" $(CLOCK_DIR)/$*.log
+
+clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).csv) > $(CLOCK_DIR)/summary.csv
+
+.PHONY: clock-report
+
+# The case's slot map takes its clock from a data port, and clk_reg reaches
+# no register. The second SPEF of the case lacks the net of the top's clock
+# buffer.
+CLOCK_CASE_DIR := $(CASES)/clock_report
+clock_case = env $(call clock_env,SS,$(CLOCK_CASE_DIR)/kve.v,$(CLOCK_CASE_DIR)/kve_part.v,$(1),$(CLOCK_CASE_DIR)/kve_part.spef,$(CLOCK_CASE_DIR)/kve_func.sdc,$(CLOCK_CASE_DIR)/kve_shift.sdc,$(BAD_DIR)/clock_report) \
+  $(PNR) scripts/clock_report.tcl
+
+# ============================================================================
 # Top grid against its plan
 # ============================================================================
 
@@ -221,6 +260,14 @@ check-bad-inputs:
 	  $(IR_CHECK) --part $(CASES)/ir_total/within/kve_part/report.json --top-ir $(CASES)/top_ir/point_load.json
 	$(EXPECT_FAIL) "braces do not balance after stripping" $(BAD_DIR)/macro_liberty.log \
 	  $(PYTHON) scripts/macro_liberty.py --lib $(CASES)/macro_liberty/unclosed.lib --out $(BAD_DIR)/unclosed.lib
+	$(EXPECT_FAIL) "no propagated arrival of clk_core at u_slot0/clk" $(BAD_DIR)/clock_report_arrival.log \
+	  $(call clock_case,$(CLOCK_CASE_DIR)/kve.spef)
+	$(EXPECT_FAIL) "clk_reg: group top registers has no sinks" $(BAD_DIR)/clock_report_sinks.log \
+	  $(call clock_case,$(CLOCK_CASE_DIR)/kve.spef)
+	$(EXPECT_FAIL) "missing file .*no_such.spef" $(BAD_DIR)/clock_report_spef.log \
+	  $(call clock_case,$(CLOCK_CASE_DIR)/no_such.spef)
+	$(EXPECT_FAIL) "the parasitics of the net of clk_buf/Y miss some of its loads" $(BAD_DIR)/clock_report_stale.log \
+	  $(call clock_case,$(CLOCK_CASE_DIR)/kve_no_clock_net.spef)
 	$(GRID_CASE) --def $(CASES)/grid_plan/grid.def > $(BAD_DIR)/grid_intact.log || { cat $(BAD_DIR)/grid_intact.log; exit 1; }
 	$(EXPECT_FAIL) "M8 VDD strap at y=15.760 \(grid core, plan line 5\) is missing from the DEF" \
 	  $(BAD_DIR)/grid_missing_strap.log $(GRID_CASE) --def $(CASES)/grid_plan/missing_strap.def
