@@ -208,6 +208,67 @@ check-grid:
 	$(GRID_CHECK) --def $(GRID_DEF) --plan $(GRID_PLAN) --part-lef $(GRID_PART_LEF)
 
 # ============================================================================
+# Worst setup and hold paths of the signed-off layouts
+# ============================================================================
+
+# Each level is read as its sign-off run exported it, with the constraints
+# that the run timed (effective.sdc of each mode and corner), in one session
+# for each mode and corner. The layout tool's own timer takes the clock
+# arrival at a port budget's reference pin from the early side, where the
+# sign-off's takes the late one, so that output slacks came out 43 ps apart
+# at the partition. The sessions therefore run in OpenROAD.
+PATHS_DIR          ?= $(BUILD)/paths
+PATHS_MODES        ?= func shift capture
+PATHS_CORNERS      ?= SS TT FF
+PATHS_COUNT        ?= 10
+PATHS_RUN_kve_part ?= $(BUILD)/signoff/kve_part
+PATHS_RUN_kve      ?= $(BUILD)/signoff/kve
+PATHS_LEFS_kve_part = $(kve_part_LEFS)
+PATHS_LEFS_kve      = $(kve_LEFS) $(PART_VIEWS)/kve_part.lef
+PATHS_STA           = $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit
+
+# Arguments: level, mode, corner, run folder, corner of the libraries, output folder
+paths_libs = $(subst _SS_,_$(2)_,$(CELL_LIBS)) $(MACRO_LIBS) $(if $(filter kve,$(1)),$(PART_VIEWS)/kve_part_$(2).lib)
+paths_env  = PATHS_LEVEL=$(1) PATHS_MODE=$(2) PATHS_CORNER=$(3) PATHS_COUNT=$(PATHS_COUNT) \
+  PATHS_NETLIST=$(4)/layout/final.v PATHS_SPEF=$(4)/parasitics/$(3).spef \
+  PATHS_SDC=$(4)/timing/$(2)/$(3)/effective.sdc PATHS_LIBS="$(call paths_libs,$(1),$(5))" \
+  PATHS_LEFS="$(PATHS_LEFS_$(1))" PATHS_TABLE=$(6)/$(2)_$(3).tsv PATHS_REPORT=$(6)/$(2)_$(3).rpt
+
+define paths_session
+$(PATHS_DIR)/$(1)/$(2)_$(3).tsv: scripts/worst_paths.tcl scripts/flat_design.tcl $(PATHS_RUN_$(1))/layout/final.v \
+    $(PATHS_RUN_$(1))/parasitics/$(3).spef $(PATHS_RUN_$(1))/timing/$(2)/$(3)/effective.sdc
+	@mkdir -p $$(@D)
+	env $$(call paths_env,$(1),$(2),$(3),$(PATHS_RUN_$(1)),$(3),$$(@D)) $$(PATHS_STA) scripts/worst_paths.tcl \
+	  > $$(@:.tsv=.log) 2>&1; status=$$$$?; grep -E "^(worst paths|Error)" $$(@:.tsv=.log); \
+	  test $$$$status -eq 0 && grep -q "^worst paths: done" $$(@:.tsv=.log)
+endef
+$(foreach level,kve_part kve,$(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),\
+  $(eval $(call paths_session,$(level),$(mode),$(corner))))))
+
+# Arguments: level, run folder, folder of the tables, modes, corners, count, excerpt
+paths_check = $(PYTHON) scripts/worst_paths.py --level $(1) --run $(2) --tables $(3) \
+  --modes $(4) --corners $(5) --count $(6) --out $(7)
+
+worst-paths-%: $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(PATHS_DIR)/%/$(mode)_$(corner).tsv))
+	$(call paths_check,$*,$(PATHS_RUN_$*),$(PATHS_DIR)/$*,$(PATHS_MODES),$(PATHS_CORNERS),$(PATHS_COUNT),$(PATHS_DIR)/$*_paths.txt)
+
+worst-paths: worst-paths-kve_part worst-paths-kve
+
+# Two sessions of the top side by side would crowd out the sign-off runs
+.NOTPARALLEL: worst-paths worst-paths-kve_part worst-paths-kve
+
+.PHONY: worst-paths
+
+# The case agrees with its report.json when it is timed with the slow
+# libraries. Timed with the fast ones it must fail, as must a longer list
+# than the case has endpoints and a table that ends before its hold section.
+PATHS_CASE        := $(CASES)/worst_paths
+paths_case_session = env $(call paths_env,kve_part,func,SS,$(PATHS_CASE),$(1),$(BAD_DIR)/worst_paths/$(1)) \
+  PATHS_COUNT=3 $(PATHS_STA) scripts/worst_paths.tcl > $(BAD_DIR)/worst_paths/$(1)/session.log 2>&1 \
+  || { tail -n 20 $(BAD_DIR)/worst_paths/$(1)/session.log; exit 1; }
+paths_case_check   = $(call paths_check,kve_part,$(PATHS_CASE),$(1),func,SS,$(2),$(BAD_DIR)/worst_paths/$(3).txt)
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -275,6 +336,17 @@ check-bad-inputs:
 	  $(BAD_DIR)/grid_extra_strap.log $(GRID_CASE) --def $(CASES)/grid_plan/extra_strap.def
 	$(EXPECT_FAIL) "u_part0 VDD: M6 pin meets M7 strap at x=15.104 y=9.537 without a via" \
 	  $(BAD_DIR)/grid_missing_via.log $(GRID_CASE) --def $(CASES)/grid_plan/missing_via.def
+	@mkdir -p $(BAD_DIR)/worst_paths/SS $(BAD_DIR)/worst_paths/FF
+	$(call paths_case_session,SS)
+	$(call paths_case_check,$(BAD_DIR)/worst_paths/SS,3,intact) > $(BAD_DIR)/worst_paths_intact.log \
+	  || { cat $(BAD_DIR)/worst_paths_intact.log; exit 1; }
+	$(call paths_case_session,FF)
+	$(EXPECT_FAIL) "setup/func/SS: own worst slack [0-9.]+ ns, the sign-off's 0.493090 ns" \
+	  $(BAD_DIR)/worst_paths_corner.log $(call paths_case_check,$(BAD_DIR)/worst_paths/FF,3,corner)
+	$(EXPECT_FAIL) "3 setup paths of 4 endpoints, fewer than the 10 expected" \
+	  $(BAD_DIR)/worst_paths_count.log $(call paths_case_check,$(BAD_DIR)/worst_paths/SS,10,count)
+	$(EXPECT_FAIL) "func_SS.tsv ends before its last line" \
+	  $(BAD_DIR)/worst_paths_truncated.log $(call paths_case_check,$(PATHS_CASE)/truncated,3,truncated)
 
 .PHONY: check-scan check-scan-kve_part check-scan-kve check-four-state check-flat-timing \
         check-ir-total check-ir-arithmetic check-top-ir check-grid check-bad-inputs

@@ -5,11 +5,17 @@
 # The caller names itself in check_name, lists the environment variables of
 # its own input files in own_inputs, so that they are checked before the long
 # reads, and sets parasitics_required to 1 where ideal wires are of no use.
-foreach {name value} {check_name "flat design" own_inputs {} parasitics_required 0} {
+# A caller that sets procedures_only takes the procedures of the next
+# section and reads nothing.
+foreach {name value} {check_name "flat design" own_inputs {} parasitics_required 0 procedures_only 0} {
   if {![info exists $name]} {
     set $name $value
   }
 }
+
+# ============================================================================
+# Input files
+# ============================================================================
 
 proc input_file {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -28,6 +34,22 @@ proc optional_file {name} {
   }
   return [input_file $name]
 }
+
+proc require_files {paths} {
+  foreach path $paths {
+    if {![file isfile $path]} {
+      error "$::check_name: missing file $path"
+    }
+  }
+}
+
+if {$procedures_only} {
+  return
+}
+
+# ============================================================================
+# Corner and netlists of the flat design
+# ============================================================================
 
 if {![info exists ::env(FLAT_CORNER)]} {
   error "$check_name: FLAT_CORNER is not set"
@@ -80,11 +102,7 @@ foreach macro $macros {
   lappend lib_files $lib_dir/$macro.lib
 }
 
-foreach path $lib_files {
-  if {![file isfile $path]} {
-    error "$check_name: missing file $path"
-  }
-}
+require_files $lib_files
 
 # An OpenROAD session builds its database from LEF, a plain STA session
 # needs none.
@@ -96,10 +114,8 @@ if {[info commands read_lef] ne ""} {
   foreach macro $macros {
     lappend lef_files $lef_dir/$macro.lef
   }
+  require_files $lef_files
   foreach path $lef_files {
-    if {![file isfile $path]} {
-      error "$check_name: missing file $path"
-    }
     read_lef $path
   }
 }
