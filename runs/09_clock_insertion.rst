@@ -259,3 +259,62 @@ reports are equal apart from the run times. It was not rerun on the flow's
 finals, which no longer hold run 20. The report gives late arrivals with
 the derates taken off. Early arrivals and the places inside the partitions
 are not reported.
+
+8. Run 22
+=========
+
+``make clock-report CLOCK_TOP=build/lead/top-rest CLOCK_DIR=build/clock22``
+times the top of run 22 (the grid of record 11) from the exports of the
+sign-off run ``--only parasitics,slack,levels,drc,clocks,sdc,constrained,exceptions``
+(``build/lead/top-rest``, commit 38fd436), with the partitions of the
+partition's whole run at 38fd436 (``build/signoff/kve_part``). Figures in
+ps, functional mode; the shift mode's groups match except the top's
+registers, given as ``clk_test``.
+
+SS:
+
+==========  ====================  ======  ======  ======  ======  ======
+Clock       Group                 Sinks   Min     Mean    Max     Skew
+==========  ====================  ======  ======  ======  ======  ======
+clk_core    top registers         12,752   894.6   936.9   969.1    74.5
+clk_core    u_part0 registers     19,550   951.7   970.0   979.7    28.0
+clk_core    u_part1 registers     19,550   955.1   973.4   983.1    28.0
+clk_core    u_part2 registers     19,550   944.4   962.7   972.4    28.0
+clk_core    u_part3 registers     19,550   940.3   958.6   968.3    28.0
+clk_core    top slot maps              8   857.2   877.6   887.1    29.9
+clk_core    u_part0 macros            39   917.6   929.3   935.3    17.8
+clk_core    u_part1 macros            39   921.0   932.7   938.8    17.8
+clk_core    u_part2 macros            39   910.3   922.0   928.1    17.8
+clk_core    u_part3 macros            39   906.2   917.9   924.0    17.8
+clk_core    boundary                   4   594.3   602.1   609.4    15.1
+clk_reg     top registers             73   935.3   943.1   945.0     9.7
+clk_test    top registers         12,825   894.6   936.9   969.1    74.5
+==========  ====================  ======  ======  ======  ======  ======
+
+FF:
+
+==========  ====================  ======  ======  ======  ======  ======
+Clock       Group                 Sinks   Min     Mean    Max     Skew
+==========  ====================  ======  ======  ======  ======  ======
+clk_core    top registers         12,752   517.8   535.7   547.9    30.1
+clk_core    u_part0 registers     19,550   545.6   553.6   561.1    15.5
+clk_core    u_part1 registers     19,550   547.8   555.9   563.4    15.5
+clk_core    u_part2 registers     19,550   541.6   549.7   557.2    15.5
+clk_core    u_part3 registers     19,550   544.0   552.0   559.5    15.5
+clk_core    top slot maps              8   493.0   503.1   508.6    15.6
+clk_core    u_part0 macros            39   522.0   529.5   533.5    11.5
+clk_core    u_part1 macros            39   524.2   531.7   535.7    11.5
+clk_core    u_part2 macros            39   518.0   525.5   529.5    11.5
+clk_core    u_part3 macros            39   520.3   527.9   531.8    11.5
+clk_core    boundary                   4   345.8   348.9   351.9     6.1
+clk_reg     top registers             73   503.9   508.9   510.2     6.3
+clk_test    top registers         12,825   503.9   535.5   547.9    44.0
+==========  ====================  ======  ======  ======  ======  ======
+
+Against run 20, the top's registers now start 38 ps earlier at SS
+(894.6 against 933.0 ps) and end 10 ps earlier, so their skew grew from
+46.5 to 74.5 ps; the partitions' registers and SRAM pins sit 4 to 9 ps
+earlier, and the slot maps 34 ps earlier. The boundary pins are 9 ps
+earlier. The cause of the wider spread at the top was not examined; the
+sign-off's slack check on the same exports passed 63 of 63 items
+(setup +11.5 ps, hold +6.7 ps, record 11).

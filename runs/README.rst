@@ -39,6 +39,7 @@ Run   Commit    Level     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  
 19    df6317e   kve       final        0 (+8.6)   0         +10.5     115 edges  0      55.83%       850.0 x 425.0
 20    1499025   kve       final        0 (+7.1)   0         +10.3     130 edges  0      55.92%       850.0 x 425.0
 21    1499025   kve_part  final        0 (+12.4)  0         +7.1      4 edges    0      62.00%       202.5 x 197.1
+22    81ae807   kve       final        0 (+8.4)   0         +10.1     129 edges  0      56.00%       850.0 x 425.0
 ====  ========  ========  ===========  =========  ========  ========  =========  =====  ===========  =========================
 
 Runs marked (trial) ran on working copies of the RTL and flow that
@@ -54,7 +55,11 @@ Records 05 and 06 give the causes and fixes of runs 14 to 19. Runs 20 and
 21 ran on commit 1499025 in one build folder, with ``make THREADS=8
 final-kve_part views-kve_part`` and then ``make THREADS=8 final-kve``; the
 partition of run 21 has the same DEF checksum as run 15's, so its figures
-are run 15's. Record 07 gives the cause and fix of run 20's grid.
+are run 15's. Record 07 gives the cause and fix of run 20's grid. Run 22
+is the top on the grid of record 11, built with ``make THREADS=8
+final-kve`` on the flow of commit 81ae807 from the floorplan on, with run
+21's partition; its floorplan DEF is byte-identical to the one built
+before the grid script recorded its plan.
 
 The sign-off command's checks on the routed levels are given below, first
 the last whole runs (the partition on run 21 and the top on run 20, both
@@ -166,4 +171,7 @@ Record                              Decision
 ``06_top_port_paths.rst``           Top port paths, fences and ECO rounds
 ``07_top_grid.rst``                 Top M8 and M9 straps and the VDD drop
 ``08_top_ir_partitions.rst``        Top IR drop with the partitions' load
+``09_clock_insertion.rst``          Clock insertion and skew; trunk not adopted
+``10_sram_power.rst``               Each SRAM counted once in the power check
+``11_top_grid_partitions.rst``      Top grid that carries the partitions
 ==================================  ==========================================

@@ -18,12 +18,22 @@ run 21).
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full
-size, and each has been through the whole sign-off in every mode: the
-partition on run 21 (layout of commit 1499025, run started at commit
-315a1a9) and the top on run 20 (the same layout commit, run started at
-315a1a9). The top fails its static IR drop once the partitions' power is
-counted, and the items that fail stand in `signoff/pending` with their
-figures (see "Closed and open" below).
+size. The partition (run 21, layout of commit 1499025, rebuilt byte for
+byte at 38fd436) has **SIGNOFF PASS** in its whole run at commit 38fd436
+(`runs/signoff/kve_part_run21_third.txt`: mutants 26 of 30 and 17 of 20,
+IR 0.37% and 0.35%, power 91.31 mW with each SRAM counted once, setup
++18.0 ps, hold +6.8 ps). The top is run 22 (the grid of
+`runs/11_top_grid_partitions.rst`, commit 81ae807); its whole sign-off
+has not run on it. Group runs at 38fd436 pass slack (setup +11.5 ps, hold
++6.7 ps), clocks, sdc, constrained, exceptions, levels, parasitics and
+power, and fail DRC: 68 M9 straps of the new grid break the 2.0 um
+maximum width (M9.W.5), so the grid is not frozen and must be rebuilt
+(row kve:drc). The top's sign-off IR check reads VDD 3.09% and VSS 2.87%
+through its one-terminal load of each partition, while
+`scripts/check_top_ir.py` (`make check-top-ir`), which stands in for it,
+reads 1.03% and 1.30% against 1.8% (row kve:ir, a `tool:` row). Figures
+below marked with older runs predate these; `runs/README.rst` and records
+09 to 11 give the newer ones.
 
 The table gives each target of the specification against the measured
 figure, with the run and commit that produced it. Runs are listed in
@@ -89,6 +99,25 @@ Closed (each figure from the runs named in the table above):
   `make check-bad-inputs` and `check-ir-arithmetic` only.
 
 Open:
+
+* Top DRC on the run 22 grid (`signoff/pending`, kve:drc;
+  `runs/11_top_grid_partitions.rst`, section 4): M9.W.5, 68 M9 straps wider
+  than 2.0 um. The grid is to be rebuilt from straps of 2.0 um at most and
+  the IR drop taken again; until then no grid is frozen.
+* Top IR on run 22 (kve:ir, a `tool:` row): sign-off VDD 3.09%, VSS 2.87%
+  with its one-terminal load; own spread-load check VDD 1.03%, VSS 1.30%
+  (pass); summed at 1.25 times, VDD 1.75%, VSS 2.06% against 3% (pass). All
+  estimates; the item below gives the older run 20 figures.
+* Top whole sign-off with `--record` on one commit's layouts: not run on
+  run 22.
+* Own worst-path tables (`make worst-paths-LEVEL`,
+  `runs/signoff/*_paths.txt`) agree with the sign-off's slacks within 0.05
+  ps in the functional and capture modes, but at the partition's shift
+  mode the FF session times 90 fewer endpoints and misses the port paths
+  (setup 3.78 ns apart), and one TT output item is 3.7 ps apart: the
+  check fails there, cause not yet found.
+* Top clock: run 22's top registers spread 74.5 ps at SS against 46.5 ps
+  on run 20 (`runs/09_clock_insertion.rst`, section 8); hold stays +6.7 ps.
 
 * Top IR drop (`signoff/pending`, kve:ir; `runs/08_top_ir_partitions.rst`).
   With each partition's 206.9 mW counted, the top's sign-off check reads VDD
