@@ -27,21 +27,27 @@ proc add_planned_stripe {args} {
 }
 
 # ---------------------------------------------------------------- strap groups
-# Under every bump column one M9 strap of VDD fills the west half of the pad
-# and one of VSS the east half. A second pair sits half a bump pitch further
-# on, between the bumps, so that M9, which has no width limit, covers about
-# 80% of the core. The grid generator drops, without a message, a strap that
-# lies 2.0 um or less from another strap of its layer, so every gap is 2.2 um.
-set group_width      10.3
-set group_space      2.2
-set group_count      1
-set group_gap        1.1
+# M9 is limited to 2.0 um a strap (deck rule M9.W.5), and the grid
+# generator drops, without a message, a strap that lies 2.0 um or less from
+# another strap of its layer. Every half bump pitch therefore holds a group
+# of six 2.0 um straps at a pitch of 4.166 um: three of VDD west of the
+# group's centre and three of VSS east of it, every gap (between straps of
+# a net, between the nets and between groups) 2.166 or 2.168 um. A group is
+# centred on every bump column, so each bump's pad lands on two straps of
+# its net (VDD under the west half of the pad, VSS under the east half),
+# and another group stands between the columns. The straps cover 48% of
+# the core.
+set group_width      2.0
+set group_count      3
 set group_pitch      [expr {$bump_pitch / 2.0}]
+set group_step       [expr {floor(1000.0 * $group_pitch / (2 * $group_count)) / 1000.0}]
+set group_gap        [expr {floor(1000.0 * ($group_pitch - 2 * ($group_count - 1) * $group_step
+                                           - 2 * $group_width) / 4.0) / 1000.0}]
 
 # Centres of the straps of one group, the first of each net nearest the
 # bump centre, as offsets from the core origin.
 proc add_bump_groups {grid layer first origin} {
-  set step [expr {$::group_width + $::group_space}]
+  set step $::group_step
   set near [expr {$::group_gap + $::group_width / 2.0}]
   for {set strap 0} {$strap < $::group_count} {incr strap} {
     set vdd [expr {$first - $near - $strap * $step - $origin}]
@@ -69,9 +75,17 @@ add_planned_stripe -grid core -layer M8 -width 2.0 -pitch 8.4 -offset 5.2 -nets 
 
 add_bump_groups core M9 $bump_x0 $core_x0
 
-# The pairs start at the first bump column, which leaves the west edge strip
-# without VSS, so a narrower strap fills it up to the core edge.
-add_planned_stripe -grid core -layer M9 -width 9.24 -pitch 50.0 -offset 4.62 -number_of_straps 1 -nets VSS
+# The groups start at the first bump column, which leaves the west edge
+# strip without VSS, so the VSS straps of the group half a pitch further
+# west fill it, as far as they lie inside the core.
+set edge_first [expr {$bump_x0 - $group_pitch + $group_gap + $group_width / 2.0}]
+for {set strap 0} {$strap < $group_count} {incr strap} {
+  set centre [expr {$edge_first + $strap * $group_step}]
+  if {$centre - $group_width / 2.0 >= $core_x0} {
+    add_planned_stripe -grid core -layer M9 -width $group_width -pitch $group_pitch \
+      -offset [expr {$centre - $core_x0}] -number_of_straps 1 -nets VSS
+  }
+}
 
 # pdngen's default cuts break the via spacing rules above M6, so the cut
 # pitch is given for those connections.
