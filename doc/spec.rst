@@ -628,11 +628,13 @@ kve_part   M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um,
 kve        M7 straps at 10.8 um over the band and at 5.4 um over each
            partition, where they meet the partition's M6 pins. M8 straps of
            2.0 um, the layer's width limit, at 8.4 um a net over the whole
-           core, VSS lowest. On M9 under every bump column a 10.3 um VDD strap
-           under the west half of the pad and a 10.3 um VSS strap under the
-           east half, a second such pair half a bump pitch on, between the
-           bumps, and a 9.24 um VSS strap along the west core edge. Every gap
-           between straps of one layer is 2.2 um
+           core, VSS lowest. M9 straps of 2.0 um, the layer's width limit,
+           in a group of six every half bump pitch: three of VDD west of the
+           group's centre and three of VSS east of it, at a pitch of 4.166
+           um. A group is centred on every bump column, so each pad lands on
+           two straps of its own net, VDD under the west half and VSS under
+           the east half; the west edge strip holds two VSS straps. Every gap
+           between M9 straps is 2.166 or 2.168 um
 =========  ==================================================================
 
 Signals use M1 to M6 in a partition and M1 to M7 in the top level. M8 and M9
