@@ -18,7 +18,6 @@ set hold_mend_cell   BUFx2_ASAP7_75t_R
 set hold_buffer_room 35
 set hold_swap_room   10
 set hold_pad_ends    {}
-set hold_pad_margin  0
 run_eco $signal_layers $setup_margin $hold_margin $fill_cells $route_threads $eco_rounds
 
 report_cells 6_final

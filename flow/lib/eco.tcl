@@ -130,10 +130,10 @@ proc mend_hold_ends {cell buffer_room swap_room} {
 }
 
 # Ends named by pattern are padded with delay buffers until their hold
-# slack reaches the given margin, at most three a pin.
-proc pad_hold_ends {patterns margin cell} {
+# slack reaches the pattern's margin, at most three a pin.
+proc pad_hold_ends {ends cell} {
   set padded 0
-  foreach pattern $patterns {
+  foreach {pattern margin} $ends {
     foreach pin [get_pins -hierarchical $pattern] {
       for {set step 0} {$step < 3} {incr step} {
         set path_end [lindex [find_timing_paths -to $pin -path_delay min -sort_by_slack] 0]
@@ -169,7 +169,7 @@ proc run_eco {signal_layers setup_margin hold_margin fill_cells route_threads ro
   report_corner_slack 6_eco_before
   set violations [timing_violations $setup_margin]
   puts "eco: $violations kinds of violation before the first round"
-  if {[pad_hold_ends $::hold_pad_ends $::hold_pad_margin $::hold_mend_cell] > 0} {
+  if {[pad_hold_ends $::hold_pad_ends $::hold_mend_cell] > 0} {
     incr violations
   }
 
