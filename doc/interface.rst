@@ -206,7 +206,10 @@ Commands enter a queue of depth 4 and are dispatched in arrival order. The *k*-t
 STEP accepted since the last core reset or BIST belongs to the *k*-th step end
 (the *k*-th beat 255). A STEP is not dispatched before its step has ended, and
 every command behind it waits too. A STEP whose step has already ended is
-dispatched at once.
+dispatched as soon as every head has started the last allocation or operation of
+its earlier commands. Any other command is dispatched as soon as its own head has
+done so. A command that waits at the front of the queue holds back every command
+behind it, whatever their heads.
 
 After dispatch, every head executes its own commands in arrival order. A command
 for a head starts only when every earlier command for that head has completed,
@@ -380,8 +383,9 @@ Address  Name             Access  Side  Content
 other                                   Reads 0, writes are ignored
 =======  ===============  ======  ====  =========================================
 
-``REKEY_LIMIT`` reads back the value written. Values above 30 act as 30. A step
-ends when its beat 255 is accepted, and ``STEP_COUNT`` counts these step ends.
+``REKEY_LIMIT`` reads back bits [4:0] of the value written. Values above 30 act
+as 30. A step ends when its beat 255 is accepted, and ``STEP_COUNT`` counts these
+step ends.
 
 6.3 Status bits
 ---------------
@@ -436,9 +440,9 @@ with asynchronous clear followed by two plain flops. The sequence is as follows:
 1. The synchronized reset request is high after the second edge of ``clk_core``
    that follows the assertion.
 2. At the third edge, ``prob_ready``, ``cmd_ready`` and ``vic_valid`` are cleared.
-3. One edge later the core logic reset asserts, and it reaches the partitions
-   through two registered stages in the top level and two more inside each
-   partition.
+3. At the same edge the core logic reset is registered, so the core logic is
+   cleared from the fourth edge on. The reset reaches the partitions through two
+   registered stages in the top level and two more inside each partition.
 
 Transfers can therefore still complete at the first three edges that follow the
 assertion. A beat or command accepted there is discarded by the reset, and a
@@ -496,9 +500,8 @@ of a running ``clk_reg``.
 7.3 Memory BIST
 ---------------
 
-Writing 1 to ``CTRL.BIST_START`` starts March C- on all 100 macros at the same
-time, the 23 macros of each partition and the 8 slot maps of the top level.
-For the function, a BIST run acts like a core reset:
+Writing 1 to ``CTRL.BIST_START`` starts March C- on all 100 macros, the 23
+macros of each partition and the 8 slot maps of the top level. For the function, a BIST run acts like a core reset:
 
 * ``prob_ready``, ``cmd_ready`` and ``vic_valid`` are 0 while it runs.
 * Beats, commands and records in flight and in the queues are dropped, and
@@ -507,10 +510,12 @@ For the function, a BIST run acts like a core reset:
   STEP pairing restarts.
 * Beats are discarded after it until a beat with ``prob_first`` = 1.
 
-``REKEY_LIMIT`` keeps its value. The length of a run is set by the slot maps'
-2,048 words and is at least 20,480 cycles (10 accesses a word). ``BIST_BUSY`` is 1
-while any of the five BIST controllers runs, and ``BIST_DONE`` rises when all five
-have finished.
+``REKEY_LIMIT`` keeps its value, and the register port keeps serving accesses
+(section 8.3). The slot maps' controller sets the length of a run. It makes 10
+accesses to each of its 2,048 words and then drains for 16 cycles, which takes
+20,496 cycles. The partitions' controllers start one cycle later and finish
+after 2,576 cycles. ``BIST_BUSY`` is 1 while any of the five BIST controllers
+runs, and ``BIST_DONE`` rises when all five have finished.
 
 7.4 Readies after a reset
 -------------------------
@@ -538,8 +543,15 @@ edge 1, and the ready register loads 1 at edge 2, which is edge 8 of the top lev
 8 Collisions and ordering
 =========================
 
-The table below gives the outcome wherever two requests can meet on one slot,
-head, register or port, and says where the order is free.
+This section gives the outcome wherever two requests can meet on one slot, head,
+register or port, and says where the order is free. Where an outcome depends on
+timing, it is stated against transfers at the ports.
+
+8.1 Commands and allocation
+---------------------------
+
+The table below covers commands against each other and against the probability
+stream.
 
 .. list-table::
    :header-rows: 1
@@ -547,76 +559,90 @@ head, register or port, and says where the order is free.
 
    * - Case
      - Outcome
-   * - Slot clear and a beat on the same slot
-     - The clear of a newly allocated slot is merged into the lane's
-       read-modify-write. A beat merged after the clear counts for the new
-       token, and a beat merged before it is discarded with the old score. No
-       clear is lost and no score mixes old and new bits. In separated steps
-       every beat after the allocation counts. In back-to-back steps the order
-       between the clear and the following step's beats for that slot is free.
+   * - Commands for the same head
+     - Executed one at a time in arrival order. A command starts when the
+       previous command of the head has completed. An allocation has completed
+       when its record has been queued, a ROLLBACK when its freed slots are on
+       the free list, and a RELEASE when the head is empty.
+   * - Commands for different heads
+     - The order of execution between heads is free, and records of different
+       heads may leave in any order. Dispatch stays in arrival order, with the
+       waits of section 4.2.
+   * - STEP commands ahead of their steps, or steps ahead of their STEPs
+     - A STEP waits for its step end and blocks the queue. Ended steps wait for
+       their STEPs, two at most, after which ``prob_ready`` is 0.
+   * - RELEASE or ROLLBACK behind a STEP waiting for its step end
+     - Waits with the STEP (in-order queue). A command ahead of the STEP
+       executes first.
    * - Step end while the victim search of the previous step runs
-     - The new step's allocations for a head start when that head's previous
+     - The new step's allocation for a head starts when that head's previous
        allocation has completed. Beats keep being accepted until two ended steps
        wait for their allocations (section 5.2). Scores read by the search may
        contain the new step's beats (section 5.4).
    * - RELEASE or ROLLBACK for a head whose victim search is running
      - The command waits until that head's earlier allocation has completed and
-       its record has been queued, then executes. A ROLLBACK with *n* = 1 after a
-       STEP therefore drops the STEP's own token and frees its slot, and the
-       STEP's record is still produced.
-   * - RELEASE or ROLLBACK behind a STEP waiting for its step end
-     - Waits with the STEP (in-order queue). A command ahead of the STEP executes
-       first.
-   * - Commands for different heads
-     - The order of execution between heads is free. Records of different heads
-       may leave in any order.
-   * - Command or beat in the first cycle after a core reset
-     - Accepted normally once ``cmd_ready`` or ``prob_ready`` is 1. A PREFILL
-       accepted in that cycle allocates from slot 0 of the head, with exact
-       victims. A beat accepted in that cycle is beat 0 if ``prob_first`` is 1,
-       and discarded otherwise.
-   * - Register access in the first cycle after a register reset
-     - Served normally.
-   * - Register access during a core reset
-     - Completes with ``reg_rdata`` = 0, write dropped, ``STATUS`` =
-       ``0x00000008`` (section 7.1). An access whose crossing meets the edge of
-       the reset is either served normally or served as during the reset.
-   * - Register reset during an access
-     - As in section 7.2, the access is abandoned, a write takes effect
-       completely or not at all, and a request held across the release is
-       served again.
-   * - ``REKEY_LIMIT`` written while steps run
-     - The new value applies to victim searches that start after the write has
-       reached the core. A search in progress uses either value.
-   * - BIST started during traffic
-     - As in section 7.3. Transfers that complete before the readies fall are
-       discarded with the rest of the state, and a record accepted before
-       ``vic_valid`` falls is a correct record.
-   * - BIST started while a BIST run is in progress
-     - The order is free. The write either restarts the run or is ignored.
-       ``BIST_DONE`` rises only after a complete run, and the fail bits describe
-       that run.
-   * - Core reset during a BIST run
-     - The run stops, ``BIST_BUSY``, ``BIST_DONE`` and the fail bits read 0.
-   * - Victim port stalled while steps keep coming
-     - As in section 5.2, the record queue, allocation, the command queue and then
-       ``prob_ready`` stop in turn, and all resume in order when ``vic_ready``
-       returns. Nothing is lost.
-   * - STEP commands ahead of their steps, or steps ahead of their STEPs
-     - A STEP waits for its step end and blocks the queue. Ended steps wait for
-       their STEPs, two at most, after which ``prob_ready`` is 0.
+       its record has been queued, then executes. A ROLLBACK with *n* = 1 after
+       a STEP therefore drops the STEP's own token and frees its slot, and the
+       STEP's record is still produced. Records already queued for the head are
+       not removed and leave in order.
+   * - PREFILL, RELEASE or ROLLBACK during a step
+     - Dispatched without regard to the stream, and executed while beats
+       arrive. Beats keep adding to the scores of slots that no token holds,
+       and such a score is cleared when the slot is next allocated (section
+       8.2). Step counting and STEP pairing are not affected.
+   * - PREFILL and STEP commands for one head
+     - Executed in command order. A STEP behind a PREFILL is dispatched only
+       when the last token of the PREFILL has started its allocation, so a long
+       PREFILL delays the step and, once two ended steps wait, holds off the
+       stream (section 5.2). A PREFILL behind a STEP waits for that STEP's step
+       end. Positions are taken as given and are not checked against each
+       other.
    * - PREFILL onto a non-empty head
      - Allowed. Allocation follows section 4.4 token by token, with one record
        each.
    * - PREFILL beyond 1,024 tokens
-     - The tokens beyond the head's capacity evict as in a step, each with a heap
-       search and a record with old valid = 1.
+     - The tokens beyond the head's capacity evict as in a step, each with a
+       heap search and a record with old valid = 1.
    * - PREFILL during traffic
      - Allowed. Searches may read scores that are still rising, so victims are
        exact only with the stream idle (section 5.4).
+   * - Slot freed by a ROLLBACK and allocated again
+     - The oldest dropped slot is reused first (section 4.3), with old valid =
+       0. The slot then appears in two records of the head without an eviction
+       between them, and the record of the dropped token leaves first.
+   * - Victim port stalled while steps keep coming
+     - As in section 5.2, the record queue, allocation, the command queue and
+       then ``prob_ready`` stop in turn, and all resume in order when
+       ``vic_ready`` returns. Nothing is lost.
    * - ``prob_first`` in the middle of a step
      - Restarts the count at beat 0 (section 3.2). No step end for the partial
        step.
+
+8.2 Scores and slot clears
+--------------------------
+
+A slot's score is cleared inside the lane's read-modify-write when the slot is
+allocated, so no clear is lost and no score mixes old and new bits. The table
+below gives which beats count for the new token, and the other cases where
+scores and keys meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Beat for a slot accepted before its allocation could start
+     - Never counts for the new token. This covers every beat accepted up to
+       the step end of the allocating STEP, and every beat accepted up to the
+       edge that accepts the allocating PREFILL.
+   * - Beat for a slot accepted at or after the edge that accepts the slot's
+       victim record
+     - Always counts for the new token.
+   * - Beat for a slot accepted between those two points
+     - The order is free. The beat either counts for the new token or is
+       dropped with the old score. In separated steps (section 5.4) no beat
+       falls in this interval.
    * - Equal keys
      - Broken by the heap's tie rules (Baitfish-KVE Specification, section 4.2)
        and by the strict comparisons of the victim search (section 5.1 of that
@@ -627,6 +653,97 @@ head, register or port, and says where the order is free.
    * - BF16 zero, subnormal, negative, infinity and NaN
      - Converted as in section 3.3. All give 0 except +infinity, which gives
        ``0x10000``.
+
+8.3 Registers and memory BIST
+-----------------------------
+
+The register port serves one access at a time, so register accesses never meet
+each other. The table below covers register accesses against the core's work
+and against BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``REKEY_LIMIT`` written while steps run
+     - Each victim search takes the limit once, when it starts, and keeps it
+       to its end. Every allocation of a STEP or PREFILL accepted after the
+       write's ``reg_ack`` has risen uses the new value. Allocations of commands
+       accepted earlier use either value, so the heads of one step can use
+       different limits.
+   * - Register access during a BIST run
+     - Served normally. ``STATUS`` reads ``BIST_BUSY`` = 1 and ``READY`` = 0,
+       and ``STEP_COUNT`` reads 0. A write to ``REKEY_LIMIT`` takes effect and
+       is kept after the run. A fail bit reads 0 while its own controller
+       runs. The partitions' controllers finish first (section 7.3), so their
+       fail bits and ``BIST_FAIL`` can be 1 before ``BIST_DONE`` rises. The
+       fail bits are final once ``BIST_DONE`` is 1.
+   * - BIST started during traffic
+     - As in section 7.3. ``prob_ready``, ``cmd_ready`` and ``vic_valid`` are
+       0 before the ``reg_ack`` of the ``CTRL`` write rises. Transfers that
+       complete before the readies fall are discarded with the rest of the
+       state, and a record accepted before ``vic_valid`` falls is a correct
+       record.
+   * - ``BIST_START`` written while a BIST run is in progress
+     - Ignored by every controller that is still running. A partition's
+       controller that has already finished starts a new run of its 23 macros,
+       which clears its fail bits and holds its heads in reset again. The ports
+       stay down and ``BIST_DONE`` stays 0 until every controller has finished.
+       Each fail bit then describes a complete March C- of its macro, from the
+       first run for the slot maps and from the second for a restarted
+       partition. Software should not write ``BIST_START`` while
+       ``BIST_BUSY`` is 1.
+   * - Register reset during a BIST run
+     - The run continues (section 7.2). A ``CTRL`` write served again after
+       the release counts as a second start, as in the case above.
+   * - Core reset during a BIST run
+     - The run stops, and ``BIST_BUSY``, ``BIST_DONE`` and the fail bits read
+       0. The ports come up as after any core reset.
+
+8.4 Resets
+----------
+
+The table below covers a reset of one domain while the other keeps running, and
+the first accesses after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Core reset in mid-traffic
+     - As in section 7.1. The register side keeps running, and its accesses
+       follow the cases below.
+   * - Command or beat in the first cycle after a core reset
+     - Accepted normally once ``cmd_ready`` or ``prob_ready`` is 1. A PREFILL
+       accepted in that cycle allocates from slot 0 of the head. A beat
+       accepted in that cycle is beat 0 if ``prob_first`` is 1, and discarded
+       otherwise.
+   * - Register access during a core reset
+     - Completes with ``reg_rdata`` = 0 and its write dropped, and ``STATUS``
+       reads ``0x00000008`` (section 7.1).
+   * - Register access that meets the assertion or release of a core reset
+     - Served either normally or as during the reset. A read of ``STATUS`` can
+       also combine ``CORE_RESET`` = 1 with the core bits from before the reset
+       (for example ``0x00000018``), or read 0 at the release. Software should
+       wait for ``READY`` = 1 before it relies on a core register.
+   * - Register reset in mid-traffic
+     - The core domain is not affected (section 7.2).
+   * - Register reset during an access
+     - As in section 7.2, the access is abandoned, a write takes effect
+       completely or not at all, and a request held across the release is
+       served again.
+   * - Register access in the first cycle after a register reset
+     - Served normally. An access to a core register first waits until the
+       core side has dropped the acknowledge of any access that the reset
+       abandoned.
+   * - Both resets asserted together
+     - Each domain behaves as in sections 7.1 and 7.2. Accesses served after
+       the register side has left reset and before the core has are answered
+       as during a core reset.
 
 9 Partition ports
 =================
