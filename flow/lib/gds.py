@@ -60,5 +60,9 @@ if missing:
     print("gds: no layout for " + " ".join(missing))
     sys.exit(1)
 
-layout.write(out_file)
+# Without timestamps the same layout gives the same file, which the
+# sign-off's check of levels compares.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print("gds: wrote %s with %d placed cells, %d of them empty" % (out_file, len(placed), empty))
