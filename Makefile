@@ -236,3 +236,4 @@ include checks.mk
 include ci.mk
 include tools/equiv.mk
 include signoff.mk
+include doc.mk

@@ -269,6 +269,34 @@ paths_case_session = env $(call paths_env,kve_part,func,SS,$(PATHS_CASE),$(1),$(
 paths_case_check   = $(call paths_check,kve_part,$(PATHS_CASE),$(1),func,SS,$(2),$(BAD_DIR)/worst_paths/$(3).txt)
 
 # ============================================================================
+# Memory BIST on the final netlists
+# ============================================================================
+
+# The top's final netlist runs with the partition's in all four copies and
+# every macro as its model, scan held off by the bench. Each macro type is
+# faulted in a run of its own. bist_only prints the fail registers for the
+# check to compare with the numbering, and bist runs BIST within traffic.
+BIST_DIR          ?= $(BUILD)/bistgate
+BIST_TOP_NETLIST  ?= $(BUILD)/kve/6_final.v
+BIST_PART_NETLIST ?= $(BUILD)/kve_part/6_final.v
+BIST_TESTS        ?= bist_only bist
+BIST_FAULTS       ?= none fakeregfile_128x64 fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeram7_2048x39
+BIST_JOBS         ?= 1
+BIST_TIMEOUT      ?= 1200
+BENCH_SOURCES     := rtl/kve_pkg.sv tb/kve_model.sv tb/kve_tb.sv
+
+BIST_CHECK = $(PYTHON) scripts/check_bist_gate.py --cells $(CELL_MODELS) $(addprefix --model ,$(MACRO_MODELS)) \
+  $(addprefix --source ,$(BENCH_SOURCES)) --sim "$(SIM_GATE)"
+
+bist-gate: SIM_THREADS = 2
+bist-gate:
+	@mkdir -p $(BIST_DIR)
+	$(BIST_CHECK) --top-netlist $(BIST_TOP_NETLIST) --part-netlist $(BIST_PART_NETLIST) \
+	  $(addprefix --test ,$(BIST_TESTS)) $(addprefix --fault ,$(BIST_FAULTS)) --jobs $(BIST_JOBS) \
+	  --timeout $(BIST_TIMEOUT) --work $(BIST_DIR) > $(BIST_DIR)/bist_gate.log 2>&1; \
+	  status=$$?; cat $(BIST_DIR)/bist_gate.log; test $$status -eq 0
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -279,12 +307,24 @@ FOUR_STATE_CASE = $(PYTHON) scripts/check_four_state.py --file rtl/kve_pkg.sv \
   --file $(CASES)/four_state/kve_part_stand_in.sv --file $(CASES)/four_state/kve_stand_in.sv \
   --parts 1 --work $(BAD_DIR)/four_state --sim "$(SIM_RTL)"
 
+# The logs of the BIST case come from gate runs of the final netlists. The
+# stand-in netlists hold only the macro counts, so they run under a stand-in
+# simulator that never returns, or not at all.
+BIST_CASE     := $(CASES)/bist_gate
+BIST_JUDGE     = $(PYTHON) scripts/check_bist_gate.py --test bist_only
+BIST_STAND_IN  = $(BIST_CHECK) --top-netlist $(BIST_CASE)/kve.v --test bist_only --fault none
+
 TOP_IR_CASE = $(TOP_IR_CHECK) --part-lef $(CASES)/top_ir/kve_part.lef --supply 0.63 --part-power 1 --top-power 0.1
 
 # The intact case must pass, so that each planted fault is the only cause of
 # its failure.
 GRID_CASE = $(GRID_CHECK) --plan $(CASES)/grid_plan/grid_plan.txt --part-lef $(CASES)/grid_plan/kve_part.lef \
   --partitions 1
+
+BUMP_MAP_CASE = $(PYTHON) scripts/bump_map.py check --source $(CASES)/bump_map/bumps.txt
+
+HANDOFF_CASE = $(PYTHON) scripts/handoff_manifest.py --level kve_part --root $(CASES)/handoff_manifest \
+  --file kve_part.lef "stand-in abstract" -
 
 check-bad-inputs: THREADS = $(CHECK_THREADS)
 check-bad-inputs:
@@ -295,6 +335,19 @@ check-bad-inputs:
 	$(EXPECT_FAIL) "SCAN CHECK FAILED: the simulation exited" $(BAD_DIR)/scan_no_simulator.log \
 	  env SIM=$(CASES)/no_such_simulator $(SCAN_CHECK) --top scan_case --netlist $(CASES)/scan/scan_case.v \
 	  --chains $(CASES)/scan/scan_chains.rpt --work $(BAD_DIR)/scan_no_simulator
+	$(BIST_JUDGE) --fault fakeram7_128x64 --judge $(BIST_CASE)/fakeram7_128x64.log > $(BAD_DIR)/bist_gate_intact.log \
+	  || { cat $(BAD_DIR)/bist_gate_intact.log; exit 1; }
+	$(EXPECT_FAIL) "BIST_FAIL0 reads 00030000, expected 001c0000" $(BAD_DIR)/bist_gate_bit.log \
+	  $(BIST_JUDGE) --fault fakeram_256x64 --judge $(BIST_CASE)/fakeram7_128x64.log
+	$(EXPECT_FAIL) "BENCH FAIL cycle [0-9]+: register 10 reads 00830001, expected 00030000" $(BAD_DIR)/bist_gate_stuck.log \
+	  $(BIST_JUDGE) --fault fakeram7_128x64 --judge $(BIST_CASE)/stuck_bit.log
+	$(EXPECT_FAIL) "the run ended without a verdict" $(BAD_DIR)/bist_gate_verdict.log \
+	  $(BIST_JUDGE) --fault fakeram7_128x64 --judge $(BIST_CASE)/no_verdict.log
+	$(EXPECT_FAIL) "no partition netlist .*no_such.v" $(BAD_DIR)/bist_gate_netlist.log \
+	  $(BIST_STAND_IN) --part-netlist $(BIST_CASE)/no_such.v --work $(BAD_DIR)/bist_gate_netlist
+	$(EXPECT_FAIL) "the simulation ran over 5 s" $(BAD_DIR)/bist_gate_timeout.log \
+	  env SIM=$(BIST_CASE)/hung_simulator $(BIST_STAND_IN) --part-netlist $(BIST_CASE)/kve_part.v \
+	  --timeout 5 --work $(BAD_DIR)/bist_gate_timeout
 	$(EXPECT_FAIL) "vic_valid is unknown" $(BAD_DIR)/four_state.log $(FOUR_STATE_CASE)
 	$(EXPECT_FAIL) "u_part0.u_monitor: .*evict_valid x" $(BAD_DIR)/four_state_part.log $(FOUR_STATE_CASE)
 	$(EXPECT_FAIL) "empty path groups: clk_reg/max clk_reg/min" $(BAD_DIR)/flat_timing.log \
@@ -336,6 +389,14 @@ check-bad-inputs:
 	  $(BAD_DIR)/grid_extra_strap.log $(GRID_CASE) --def $(CASES)/grid_plan/extra_strap.def
 	$(EXPECT_FAIL) "u_part0 VDD: M6 pin meets M7 strap at x=15.104 y=9.537 without a via" \
 	  $(BAD_DIR)/grid_missing_via.log $(GRID_CASE) --def $(CASES)/grid_plan/missing_via.def
+	$(BUMP_MAP_CASE) --committed $(CASES)/bump_map/intact.txt > $(BAD_DIR)/bump_map_intact.log \
+	  || { cat $(BAD_DIR)/bump_map_intact.log; exit 1; }
+	$(EXPECT_FAIL) "B_01_00 reads VSS \(75.000, 62.500\) pad 16.0, the floorplan's map VSS \(75.000, 37.500\)" \
+	  $(BAD_DIR)/bump_map_stale.log $(BUMP_MAP_CASE) --committed $(CASES)/bump_map/stale.txt
+	$(EXPECT_FAIL) "unparsed.txt:5: unparsed bump line: B_01_01" $(BAD_DIR)/bump_map_unparsed.log \
+	  $(PYTHON) scripts/bump_map.py check --source $(CASES)/bump_map/unparsed.txt --committed $(CASES)/bump_map/intact.txt
+	$(EXPECT_FAIL) "missing file .*no_such.txt \(committed bump map\)" $(BAD_DIR)/bump_map_missing.log \
+	  $(BUMP_MAP_CASE) --committed $(CASES)/bump_map/no_such.txt
 	@mkdir -p $(BAD_DIR)/worst_paths/SS $(BAD_DIR)/worst_paths/FF
 	$(call paths_case_session,SS)
 	$(call paths_case_check,$(BAD_DIR)/worst_paths/SS,3,intact) > $(BAD_DIR)/worst_paths_intact.log \
@@ -347,6 +408,14 @@ check-bad-inputs:
 	  $(BAD_DIR)/worst_paths_count.log $(call paths_case_check,$(BAD_DIR)/worst_paths/SS,10,count)
 	$(EXPECT_FAIL) "func_SS.tsv ends before its last line" \
 	  $(BAD_DIR)/worst_paths_truncated.log $(call paths_case_check,$(PATHS_CASE)/truncated,3,truncated)
+	$(HANDOFF_CASE) --file kve_part_func.sdc "stand-in constraints" - --out $(BAD_DIR)/handoff_intact.json \
+	  > $(BAD_DIR)/handoff_manifest_intact.log || { cat $(BAD_DIR)/handoff_manifest_intact.log; exit 1; }
+	$(EXPECT_FAIL) "handoff_manifest/kve_part_SS.lib is empty" $(BAD_DIR)/handoff_manifest_empty.log \
+	  $(HANDOFF_CASE) --file kve_part_SS.lib "stand-in model" - --out $(BAD_DIR)/handoff_empty.json
+	$(EXPECT_FAIL) "handoff_manifest/kve_part_TT.lib is missing" $(BAD_DIR)/handoff_manifest_missing.log \
+	  $(HANDOFF_CASE) --file kve_part_TT.lib "stand-in model" - --out $(BAD_DIR)/handoff_missing.json
+	$(EXPECT_FAIL) "stale/kve_part.lef differs from its entry in .*stale/manifest.json" $(BAD_DIR)/handoff_manifest_stale.log \
+	  $(HANDOFF_CASE) --include stale/manifest.json --out $(BAD_DIR)/handoff_stale.json
 
 .PHONY: check-scan check-scan-kve_part check-scan-kve check-four-state check-flat-timing \
-        check-ir-total check-ir-arithmetic check-top-ir check-grid check-bad-inputs
+        check-ir-total check-ir-arithmetic check-top-ir check-grid check-bad-inputs bist-gate

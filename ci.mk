@@ -52,10 +52,13 @@ ci-early: $(addprefix ci-early-,$(CI_LEVELS))
 # ============================================================================
 
 ci-floorplan: ci-flow
-	$(MAKE) check-floorplan check-power-sources check-grid
+	$(MAKE) check-floorplan check-power-sources check-bump-map check-grid
 
 ci-equiv: ci-flow
 	$(MAKE) equiv
+
+ci-bist: ci-flow
+	$(MAKE) bist-gate
 
 ci-bad-inputs: ci-flow
 	$(MAKE) check-bad-inputs equiv-bad
@@ -67,6 +70,6 @@ ci-bad-inputs: ci-flow
 # All
 # ============================================================================
 
-ci: ci-function ci-flow-results ci-early ci-floorplan ci-equiv ci-bad-inputs
+ci: ci-function ci-flow-results ci-early ci-floorplan ci-equiv ci-bist ci-bad-inputs
 
-.PHONY: ci ci-function ci-flow ci-flow-results ci-early ci-floorplan ci-equiv ci-bad-inputs
+.PHONY: ci ci-function ci-flow ci-flow-results ci-early ci-floorplan ci-equiv ci-bist ci-bad-inputs

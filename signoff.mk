@@ -17,22 +17,133 @@ spef: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.spef)
 # Hand-off views
 # ============================================================================
 
-# Each level hands over its GDS, netlist, parasitics and mode constraints;
-# the partition also its abstract and its timing models at three corners.
-HANDOFF_kve_part := $(BUILD)/kve_part/6_final.gds $(BUILD)/kve_part/6_final.v \
-                    $(BUILD)/kve_part/6_final.spef $(PART_VIEWS)/kve_part.lef \
-                    $(foreach corner,SS TT FF,$(PART_VIEWS)/kve_part_$(corner).lib) \
-                    $(foreach mode,func shift capture,constraints/kve_part_$(mode).sdc)
-HANDOFF_kve      := $(BUILD)/kve/6_final.gds $(BUILD)/kve/6_final.v \
-                    $(BUILD)/kve/6_final.spef $(BUILD)/kve/bumps.txt \
-                    $(foreach mode,func shift capture,constraints/kve_$(mode).sdc)
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift capture
 
-handoff-%: final-%
-	$(MAKE) $(filter-out constraints/%,$(HANDOFF_$*))
-	mkdir -p $(HANDOFF)/$*
-	cp -f $(HANDOFF_$*) $(HANDOFF)/$*/
+# The hand-off's layout sessions take few threads, to leave the machine to
+# the sign-off runs. The setting is private, so that a flow stage started for
+# a missing routed file keeps the flow's own count.
+$(HANDOFF)/%:      private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/%: private THREADS = $(HANDOFF_THREADS)
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+# ----------------------------------------------------------------- routed files read
+PART_VIEW_FILES        := $(PART_VIEWS)/kve_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/kve_part_$(corner).lib)
+HANDOFF_READS_kve_part := $(addprefix $(BUILD)/kve_part/6_final.,odb gds v) $(PART_VIEW_FILES)
+HANDOFF_READS_kve      := $(addprefix $(BUILD)/kve/6_final.,odb gds v) $(BUILD)/kve/bumps.txt $(PART_VIEW_FILES)
+HANDOFF_FLOW_kve_part  := final-kve_part views-kve_part
+HANDOFF_FLOW_kve       := views-kve_part final-kve
+
+# A routed file that exists is final and is read as it stands, so the
+# hand-off never reruns a layout stage through the flow's stamps. The level's
+# flow runs first only when one of its files is missing. The content stamp
+# of the files reruns the hand-off when the layout changes.
+handoff_flow = $(if $(filter-out $(wildcard $(HANDOFF_READS_$(1))),$(HANDOFF_READS_$(1))),$(HANDOFF_FLOW_$(1)))
+
+# ----------------------------------------------------------------- files handed over
+HANDOFF_FILES_kve_part := $(addprefix $(HANDOFF)/kve_part/,6_final.gds 6_final.v kve_part.lef \
+                            $(foreach corner,$(HANDOFF_CORNERS),kve_part_$(corner).lib 6_final_$(corner).spef) \
+                            $(foreach mode,$(HANDOFF_MODES),kve_part_$(mode).sdc))
+HANDOFF_FILES_kve      := $(addprefix $(HANDOFF)/kve/,6_final.gds 6_final.v bumps.txt kve.lef \
+                            $(foreach corner,$(HANDOFF_CORNERS),kve_$(corner).lib 6_final_$(corner).spef) \
+                            $(foreach mode,$(HANDOFF_MODES),kve_$(mode).sdc))
+
+# ----------------------------------------------------------------- session environment
+# Arguments: level, corner
+handoff_libs = $(subst _SS_,_$(2)_,$(CELL_LIBS)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib) \
+  $(if $(filter kve,$(1)),$(PART_VIEWS)/kve_part_$(2).lib)
+handoff_env  = THREADS=$(THREADS) LEVEL=$(1) RESULTS=$(HANDOFF_WORK)/$(1) REPORTS=$(HANDOFF_WORK)/$(1)/reports SDC_FILE=$(SDC_$(1)) \
+  LAYOUT_DB=$(BUILD)/$(1)/6_final.odb SPEF_FILE=$(HANDOFF_WORK)/$(1)/6_final.spef \
+  HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_CORNER=$(2) \
+  LIB_FILES="$(call handoff_libs,$(1),$(2))" LEF_FILES="$($(1)_LEFS) $(EXTRA_LEFS_$(1))"
+
+# ----------------------------------------------------------------- top
+# Each corner's session loads the partition views of that corner only, and
+# times the parasitics that are handed over.
+$(HANDOFF)/kve/kve_%.lib: $(HANDOFF_WORK)/kve/routed.sum $(HANDOFF_WORK)/kve/6_final.spef \
+    flow/lib/handoff_views.tcl $(FLOW_COMMON) $(SDC_kve)
+	@mkdir -p $(HANDOFF_WORK)/kve/logs
+	$(call handoff_env,kve,$*) $(PNR) flow/lib/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/kve/logs/views_$*.log
+
+$(HANDOFF)/kve/kve.lef: $(HANDOFF)/kve/kve_SS.lib
+
+# ----------------------------------------------------------------- manifests
+# One entry a file: its name, generator and the file that it was copied
+# from, or - where the hand-off wrote it.
+handoff_entry = --file $(1) "$(2)" $(3)
+
+HANDOFF_ENTRIES_kve_part = \
+  $(call handoff_entry,6_final.gds,flow/lib/gds.py (make final-kve_part),$(BUILD)/kve_part/6_final.gds) \
+  $(call handoff_entry,6_final.v,flow/kve_part/eco.tcl (make final-kve_part),$(BUILD)/kve_part/6_final.v) \
+  $(call handoff_entry,kve_part.lef,flow/lib/views.tcl (make views-kve_part),$(PART_VIEWS)/kve_part.lef) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(call handoff_entry,kve_part_$(corner).lib,flow/lib/views.tcl (make views-kve_part),$(PART_VIEWS)/kve_part_$(corner).lib) \
+    $(call handoff_entry,6_final_$(corner).spef,flow/lib/spef.tcl (make handoff-kve_part),$(HANDOFF_WORK)/kve_part/6_final.spef)) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_entry,kve_part_$(mode).sdc,written by hand,constraints/kve_part_$(mode).sdc))
+
+HANDOFF_ENTRIES_kve = \
+  $(call handoff_entry,6_final.gds,flow/lib/gds.py (make final-kve),$(BUILD)/kve/6_final.gds) \
+  $(call handoff_entry,6_final.v,flow/kve/eco.tcl (make final-kve),$(BUILD)/kve/6_final.v) \
+  $(call handoff_entry,bumps.txt,flow/kve/bumps.tcl (make floorplan-kve),$(BUILD)/kve/bumps.txt) \
+  $(call handoff_entry,kve.lef,flow/lib/handoff_views.tcl (make handoff-kve),-) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(call handoff_entry,kve_$(corner).lib,flow/lib/handoff_views.tcl (make handoff-kve),-) \
+    $(call handoff_entry,6_final_$(corner).spef,flow/lib/spef.tcl (make handoff-kve),$(HANDOFF_WORK)/kve/6_final.spef)) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_entry,kve_$(mode).sdc,written by hand,constraints/kve_$(mode).sdc))
+
+HANDOFF_SPEF_NOTE := The kit's extraction rules hold one model and no process corners, so the SPEF files \
+                     of SS, TT and FF are copies of one extraction of the level.
+HANDOFF_MODEL_NOTE_kve_part := The timing models are the partition's views, written from constraints/kve_part_flow.sdc \
+                               without its driving cells and its test clock, one corner a session.
+HANDOFF_MODEL_NOTE_kve      := The timing models were written from constraints/kve_flow.sdc without its driving \
+                               cells and its test clock, with the handed-over SPEF, one corner a session, each with \
+                               the partition views of its corner.
+
+# ----------------------------------------------------------------- rules of each level
+define handoff_copy
+$(HANDOFF)/$(1)/$(notdir $(2)): $(HANDOFF_WORK)/$(1)/routed.sum $(3)
+	@mkdir -p $$(@D)
+	cp -f $(2) $$@
+
+endef
+
+define handoff_rules
+$(HANDOFF_WORK)/$(1)/routed.sum: FORCE $(call handoff_flow,$(1))
+	@for file in $$(HANDOFF_READS_$(1)); do \
+	  test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; \
+	done
+	$$(call stamp,$$(HANDOFF_READS_$(1)),)
+
+$(HANDOFF_WORK)/$(1)/6_final.spef: $(HANDOFF_WORK)/$(1)/routed.sum flow/lib/spef.tcl $(FLOW_COMMON)
+	@mkdir -p $$(@D)/logs
+	$$(call handoff_env,$(1),SS) $$(PNR) flow/lib/spef.tcl 2>&1 | tee $$(@D)/logs/spef.log
+
+$(HANDOFF)/$(1)/6_final_%.spef: $(HANDOFF_WORK)/$(1)/6_final.spef
+	@mkdir -p $$(@D)
+	cp -f $$< $$@
+
+$(foreach file,6_final.gds 6_final.v $(if $(filter kve,$(1)),bumps.txt),$(call handoff_copy,$(1),$(BUILD)/$(1)/$(file)))
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(1),constraints/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc))
+
+$(HANDOFF)/$(1)/manifest.json: FORCE $(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py
+	$$(PYTHON) scripts/handoff_manifest.py --level $(1) --root $$(@D) --out $$@ $$(HANDOFF_ENTRIES_$(1)) \
+	  --note "$$(HANDOFF_SPEF_NOTE)" --note "$$(HANDOFF_MODEL_NOTE_$(1))"
+
+handoff-$(1): $(HANDOFF)/$(1)/manifest.json
+
+.PHONY: handoff-$(1)
+endef
+
+$(foreach file,$(PART_VIEW_FILES),$(eval $(call handoff_copy,kve_part,$(file))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ----------------------------------------------------------------- both levels
+$(HANDOFF)/manifest.json: FORCE $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.json) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --level "$(LEVELS)" --root $(@D) --out $@ \
+	  $(foreach level,$(LEVELS),--include $(level)/manifest.json) --note "$(HANDOFF_SPEF_NOTE)"
+
+handoff: $(HANDOFF)/manifest.json
 
 # ============================================================================
 # SRAM views for the power check
@@ -62,7 +173,7 @@ signoff: handoff macro-libs
 	signoff run signoff/kve.toml
 	$(MAKE) check-floorplan equiv
 	$(MAKE) check-scan SCAN_STAGE=6_final
-	$(MAKE) check-four-state
+	$(MAKE) check-four-state bist-gate
 	$(MAKE) spef
 	$(MAKE) check-flat-timing FLAT_STAGE=6_final FLAT_CLOCKS=propagated \
 	  $(foreach corner,SS FF,FLAT_TOP_SPEF_$(corner)=$(BUILD)/kve/6_final.spef \

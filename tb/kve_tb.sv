@@ -1326,6 +1326,19 @@ module kve_tb;
     run_bist();
   endtask
 
+  // ---------------------------------------------------------------- memory BIST alone
+  // A single run from reset, without traffic, sized for gate-level
+  // simulation. The fail registers are read once more and printed.
+  task automatic run_bist_only();
+    logic [31:0] data;
+
+    run_bist();
+    for (int w = 0; w < 4; w++) begin
+      reg_read(8'(REG_BIST_FAIL0 + 4 * w), data);
+      $display("INFO BIST_FAIL%0d %h", w, data);
+    end
+  endtask
+
   // ---------------------------------------------------------------- stalls
   task automatic run_stalls();
     int ended;
@@ -1619,19 +1632,20 @@ module kve_tb;
     reg_expect(REG_REKEY_LIMIT, 32'd30, 32'hFFFF_FFFF);
 
     case (test_name)
-      "workload": run_workload();
-      "latency":  run_latency();
-      "fill":     run_fill();
-      "free":     run_free();
-      "budget":   run_budget();
-      "release":  run_release();
-      "clears":   run_clear();
-      "reset":    run_reset();
-      "bist":     run_bist_test();
-      "stalls":   run_stalls();
-      "mixed":    run_mixed();
-      "pipeline": run_pipeline();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  run_workload();
+      "latency":   run_latency();
+      "fill":      run_fill();
+      "free":      run_free();
+      "budget":    run_budget();
+      "release":   run_release();
+      "clears":    run_clear();
+      "reset":     run_reset();
+      "bist":      run_bist_test();
+      "bist_only": run_bist_only();
+      "stalls":    run_stalls();
+      "mixed":     run_mixed();
+      "pipeline":  run_pipeline();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_idle();
