@@ -353,6 +353,9 @@ check-bad-inputs:
 	$(EXPECT_FAIL) "empty path groups: clk_reg/max clk_reg/min" $(BAD_DIR)/flat_timing.log \
 	  env $(call flat_env,SS,$(CASES)/flat_timing/kve.sdc,$(CASES)/flat_timing/kve.v,$(CASES)/flat_timing/kve_part.v,,) \
 	  $(PNR) scripts/check_flat_timing.tcl
+	$(EXPECT_FAIL) "slack below zero: clk_core/setup -" $(BAD_DIR)/flat_timing_slack.log \
+	  env $(call flat_env,SS,$(CASES)/flat_timing/tight.sdc,$(CASES)/flat_timing/kve.v,$(CASES)/flat_timing/kve_part.v,,) \
+	  $(PNR) scripts/check_flat_timing.tcl
 	$(EXPECT_FAIL) "missing file .*no_such.spef" $(BAD_DIR)/flat_timing_spef.log \
 	  env $(call flat_env,SS,$(CASES)/flat_timing/kve.sdc,$(CASES)/flat_timing/kve.v,$(CASES)/flat_timing/kve_part.v,$(CASES)/flat_timing/no_such.spef,$(CASES)/flat_timing/no_such.spef) \
 	  $(PNR) scripts/check_flat_timing.tcl

@@ -31,6 +31,7 @@ puts "flat timing: [llength [get_cells -hierarchical *]] instances"
 
 # Every clock of the SDC must time some path
 set empty {}
+set misses {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach delay {max min} {
@@ -40,8 +41,11 @@ foreach clock [all_clocks] {
       continue
     }
     set slack [get_property [lindex $paths 0] slack]
-    puts [format "flat timing: group %-10s %-5s worst slack %10.1f" $name \
-      [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    puts [format "flat timing: group %-10s %-5s worst slack %10.1f" $name $check $slack]
+    if {$slack < 0} {
+      lappend misses [format "%s/%s %.1f" $name $check $slack]
+    }
   }
 }
 if {[llength $empty] > 0} {
@@ -58,4 +62,7 @@ foreach delay {max min} {
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 
+if {[llength $misses] > 0} {
+  error "flat timing: slack below zero: [join $misses {, }]"
+}
 puts "flat timing: done"
