@@ -318,3 +318,59 @@ earlier, and the slot maps 34 ps earlier. The boundary pins are 9 ps
 earlier. The cause of the wider spread at the top was not examined; the
 sign-off's slack check on the same exports passed 63 of 63 items
 (setup +11.5 ps, hold +6.7 ps, record 11).
+
+9. Run 23
+=========
+
+``make clock-report CLOCK_TOP=build/lead/top-slack2`` times the top of run
+23 (the 2.0 um M9 straps of commit e6f00c0 and the ECO of commit 54a020c)
+from the exports of the sign-off run ``--only slack,electrical``
+(``build/lead/top-slack2``, commit 6e141c9), with the partitions of the
+partition's whole run of run 23 (``build/signoff/kve_part``). Figures in
+ps, functional mode; the partitions' four copies are given as their range.
+
+SS:
+
+==========  ====================  ==========  ======  ======  ======  ======
+Clock       Group                 Sinks       Min     Mean    Max     Skew
+==========  ====================  ==========  ======  ======  ======  ======
+clk_core    top registers         12,752       897.3   939.3   971.3    74.0
+clk_core    partition registers   4 x 19,550   942.8   961.1   985.2    28.0
+                                               to      to
+                                               957.2   975.5
+clk_core    top slot maps         8            859.7   880.3   889.6    29.9
+clk_core    partition macros      4 x 39       908.7   920.4   940.9    17.8
+                                               to      to
+                                               923.1   934.8
+clk_core    boundary              4            596.8   604.4   611.5    14.7
+clk_reg     top registers         73           935.3   943.1   945.0     9.7
+clk_test    top registers         12,825       897.3   939.4   971.3    74.0
+==========  ====================  ==========  ======  ======  ======  ======
+
+FF:
+
+==========  ====================  ==========  ======  ======  ======  ======
+Clock       Group                 Sinks       Min     Mean    Max     Skew
+==========  ====================  ==========  ======  ======  ======  ======
+clk_core    top registers         12,752       519.3   537.0   549.3    29.9
+clk_core    partition registers   4 x 19,550   542.9   551.0   564.5    15.5
+                                               to      to
+                                               548.9   557.0
+clk_core    top slot maps         8            494.4   504.5   510.3    15.9
+clk_core    partition macros      4 x 39       519.3   526.8   536.8    11.5
+                                               to      to
+                                               525.3   532.8
+clk_core    boundary              4            347.1   350.1   353.0     6.0
+clk_reg     top registers         73           503.9   508.8   510.2     6.3
+clk_test    top registers         12,825       503.9   536.8   549.3    45.4
+==========  ====================  ==========  ======  ======  ======  ======
+
+The grid change moved every group by 1 to 3 ps against run 22 and left the
+spreads as they were: the top's registers still spread 74.0 ps at SS. The
+partitions' registers sit 22 to 36 ps later on average than the top's, so
+the mean arrival over the whole block (about 962 ps at SS, with 78,200
+partition registers against 12,752 top registers) lies about 23 ps after
+the top's own mean of 939.3 ps. The port budgets count from the mean of
+the registers that the timer sees: the top's own at sign-off, where the
+partitions are timing models, and all of them in flat timing (record 13,
+section 4).
