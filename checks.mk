@@ -326,6 +326,9 @@ BUMP_MAP_CASE = $(PYTHON) scripts/bump_map.py check --source $(CASES)/bump_map/b
 HANDOFF_CASE = $(PYTHON) scripts/handoff_manifest.py --level kve_part --root $(CASES)/handoff_manifest \
   --file kve_part.lef "stand-in abstract" -
 
+DROP_MAP_CASE = $(PYTHON) scripts/drop_map.py --def $(CASES)/drop_map/case.def --lef $(CASES)/drop_map/block.lef \
+  --net VDD --run "bad-input case" --out $(BAD_DIR)/drop_map.png
+
 check-bad-inputs: THREADS = $(CHECK_THREADS)
 check-bad-inputs:
 	@mkdir -p $(BAD_DIR)
@@ -419,6 +422,20 @@ check-bad-inputs:
 	  $(HANDOFF_CASE) --file kve_part_TT.lib "stand-in model" - --out $(BAD_DIR)/handoff_missing.json
 	$(EXPECT_FAIL) "stale/kve_part.lef differs from its entry in .*stale/manifest.json" $(BAD_DIR)/handoff_manifest_stale.log \
 	  $(HANDOFF_CASE) --include stale/manifest.json --out $(BAD_DIR)/handoff_stale.json
+	$(DROP_MAP_CASE) --voltages $(CASES)/drop_map/VDD.voltage.csv --report $(CASES)/drop_map/report.json \
+	  > $(BAD_DIR)/drop_map_intact.log 2>&1 || { cat $(BAD_DIR)/drop_map_intact.log; exit 1; }
+	$(EXPECT_FAIL) "missing file .*no_such.csv \(sign-off voltage CSV\)" $(BAD_DIR)/drop_map_missing.log \
+	  $(DROP_MAP_CASE) --voltages $(CASES)/drop_map/no_such.csv
+	$(EXPECT_FAIL) "drop_map/empty.csv is empty" $(BAD_DIR)/drop_map_empty.log \
+	  $(DROP_MAP_CASE) --voltages $(CASES)/drop_map/empty.csv
+	$(EXPECT_FAIL) "header 'Node0 Layer,.*' is not 'Instance,Terminal,Layer,X location,Y location,Voltage'" \
+	  $(BAD_DIR)/drop_map_header.log $(DROP_MAP_CASE) --voltages $(CASES)/drop_map/header.csv
+	$(EXPECT_FAIL) "unparsed.csv:4: unparsed line: u_0_29" $(BAD_DIR)/drop_map_unparsed.log \
+	  $(DROP_MAP_CASE) --voltages $(CASES)/drop_map/unparsed.csv
+	$(EXPECT_FAIL) "outside.csv:3: u_far at \(25.0, 1.35\) lies outside the die" $(BAD_DIR)/drop_map_outside.log \
+	  $(DROP_MAP_CASE) --voltages $(CASES)/drop_map/outside.csv
+	$(EXPECT_FAIL) "the CSV and report are of different runs" $(BAD_DIR)/drop_map_stale.log \
+	  $(DROP_MAP_CASE) --voltages $(CASES)/drop_map/VDD.voltage.csv --report $(CASES)/drop_map/stale_report.json
 
 .PHONY: check-scan check-scan-kve_part check-scan-kve check-four-state check-flat-timing \
         check-ir-total check-ir-arithmetic check-top-ir check-grid check-bad-inputs bist-gate

@@ -37,4 +37,42 @@ bump-picture:
 	$(PICTURE_PYTHON) -B scripts/bump_picture.py --def $(BUMP_PICTURE_DEF) --bumps $(BUMP_MAP) \
 	  --part-lef $(BUMP_PICTURE_LEF) --out $(BUMP_PICTURE)
 
-.PHONY: bump-map check-bump-map bump-picture
+# ============================================================================
+# IR drop maps
+# ============================================================================
+
+# One picture a level and rail, from the voltage files of the level's
+# sign-off ir check. The label names the run and commit in each picture's
+# title, so the top's must be given once its run has finished, for example
+# DROP_MAP_LABEL_kve="sign-off run 23, commit <hash>".
+DROP_MAP_SUPPLY         ?= 0.63
+DROP_MAP_NETS           ?= VDD VSS
+DROP_MAP_GROUNDS        ?= VSS
+DROP_MAP_RUN_kve_part   ?= $(BUILD)/signoff/kve_part
+DROP_MAP_RUN_kve        ?= $(BUILD)/signoff/kve
+DROP_MAP_DEF_kve_part   ?= $(BUILD)/kve_part/6_final.def
+DROP_MAP_DEF_kve        ?= $(BUILD)/kve/6_final.def
+DROP_MAP_LEFS_kve_part  ?= $(foreach macro,$(MACROS_kve_part),$(PLATFORM)/lef/$(macro).lef)
+DROP_MAP_LEFS_kve       ?= $(foreach macro,$(MACROS_kve),$(PLATFORM)/lef/$(macro).lef) $(PART_VIEWS)/kve_part.lef
+DROP_MAP_LABEL_kve_part ?= sign-off run 23, commit 6e141c9
+DROP_MAP_LABEL_kve      ?=
+DROP_MAP_LOG            ?= $(BUILD)/irmap/drop_maps
+DROP_MAP_IMAGES         ?= doc/images
+
+# Arguments: level, net
+drop_map = $(PICTURE_PYTHON) -B scripts/drop_map.py --voltages $(DROP_MAP_RUN_$(1))/ir/$(2).voltage.csv \
+  --report $(DROP_MAP_RUN_$(1))/report.json --def $(DROP_MAP_DEF_$(1)) $(addprefix --lef ,$(DROP_MAP_LEFS_$(1))) \
+  --net $(2) $(if $(filter $(2),$(DROP_MAP_GROUNDS)),--ground) --supply $(DROP_MAP_SUPPLY) \
+  --run "$(DROP_MAP_LABEL_$(1))" --out $(DROP_MAP_IMAGES)/$(1)_drop_$(2).png
+
+drop-maps-%:
+	$(if $(PICTURE_PYTHON),,$(error PICTURE_PYTHON is empty: set it, or PYTHON_EXE, to a Python with the klayout module))
+	$(if $(DROP_MAP_LABEL_$*),,$(error DROP_MAP_LABEL_$* is empty: give the run and commit of the sign-off of $*))
+	@mkdir -p $(dir $(DROP_MAP_LOG))
+	$(foreach net,$(DROP_MAP_NETS),$(call drop_map,$*,$(net)) > $(DROP_MAP_LOG)_$*_$(net).log 2>&1 \
+	  || { cat $(DROP_MAP_LOG)_$*_$(net).log; exit 1; }; grep -v " terminal of " $(DROP_MAP_LOG)_$*_$(net).log;)
+
+# The top's pictures are drawn once its sign-off run has written its report
+drop-maps: drop-maps-kve_part $(if $(wildcard $(DROP_MAP_RUN_kve)/report.json),drop-maps-kve)
+
+.PHONY: bump-map check-bump-map bump-picture drop-maps
