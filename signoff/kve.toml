@@ -20,6 +20,12 @@ synth = "build/kve/1_synth.v"
 def   = "build/kve/6_final.def"
 gds   = "build/kve/6_final.gds"
 
+# Power is taken over the workload's full-rate steps, from the end of its
+# second step to its last, as the testbench marks them.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
 # ---------------------------------------------------------------- port budgets
 # Scan ports in the functional mode, and every data port on the test clock.
 [[timing.port]]

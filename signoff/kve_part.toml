@@ -13,6 +13,12 @@ synth = "build/kve_part/1_synth.v"
 def   = "build/kve_part/6_final.def"
 gds   = "build/kve_part/6_final.gds"
 
+# Power is taken over the workload's full-rate steps, from the end of its
+# second step to its last, as the testbench marks them.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
 # ---------------------------------------------------------------- port budgets
 # The partition's own budgets: 40% of each period on either side of its
 # pins, which leaves the top's register-to-pin wiring the other 60%.
