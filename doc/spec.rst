@@ -664,12 +664,15 @@ sum against 3%.
 10.3 Power estimate
 -------------------
 
-Power is taken at the SS corner, as for every target. There the SRAMs' fixed
-milliwatts draw the most current, giving about 23% more drop than at TT
-(estimate). The plan's figures rest on the SRAM power figures and on the plan's
-cell count. The measured figures are those of the sign-off power checks on the
-routed levels, with each SRAM counted once at its figure below (runs/10_sram_power.rst),
-and rest on the same SRAM figures. Every figure in the table is an estimate.
+Power is taken at the SS corner, as for every target, over the workload's
+full-rate steps (the window that the testbench marks from the end of the
+second step to the last). There the SRAMs' fixed milliwatts draw the most
+current, giving about 23% more drop than at TT (estimate). The plan's
+figures rest on the SRAM power figures and on the plan's cell count. The
+measured figures are those of the sign-off power checks on the routed
+levels of run 23 with that window, with each SRAM counted once at its
+figure below (runs/10_sram_power.rst, runs/13_run23_closure.rst), and rest
+on the same SRAM figures. Every figure in the table is an estimate.
 
 =====================================================================  ==============  ==============
 Item                                                                   Plan            Measured
@@ -677,18 +680,17 @@ Item                                                                   Plan     
 SRAMs of one partition (16 x 3.0 + 2 x 1.5 + 3 x 2.0 + 2 x 3.0 mW)     63 mW           65.98 mW
 SRAMs of the top level (8 x 3.5 mW)                                    28 mW           29.0 mW
 SRAMs in all (4 x 63 + 28 mW)                                          0.28 W          0.29 W
-One partition                                                          n/a             91.31 mW
-Top level's own cells and slot maps                                    n/a             57.62 mW
-Whole block                                                            0.55 W          0.42 W
-Supply current at 0.63 V                                               0.87 A          0.67 A
-Density over the die (850 x 425 um)                                    1.8 W/mm2       1.17 W/mm2
-Density over a partition (202.5 x 197.1 um)                            2.5 W/mm2       2.29 W/mm2
+One partition                                                          n/a             109.42 mW
+Top level's own cells and slot maps                                    n/a             70.06 mW
+Whole block                                                            0.55 W          0.51 W
+Supply current at 0.63 V                                               0.87 A          0.81 A
+Density over the die (850 x 425 um)                                    1.8 W/mm2       1.41 W/mm2
+Density over a partition (202.5 x 197.1 um)                            2.5 W/mm2       2.74 W/mm2
 =====================================================================  ==============  ==============
 
 The measured SRAM figures include the cell leakage that the macros' views give,
 0.129 mW a macro. The plan's densities were taken over the planned 775 x 388 um
-die. The partition's figure is its power check on run 21's layout and the top's
-on run 22's, both with the workload's full-rate steps.
+die.
 
 11 Test
 =======

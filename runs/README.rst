@@ -40,6 +40,7 @@ Run   Commit    Level     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  
 20    1499025   kve       final        0 (+7.1)   0         +10.3     130 edges  0      55.92%       850.0 x 425.0
 21    1499025   kve_part  final        0 (+12.4)  0         +7.1      4 edges    0      62.00%       202.5 x 197.1
 22    81ae807   kve       final        0 (+8.4)   0         +10.1     129 edges  0      56.00%       850.0 x 425.0
+23    6e141c9   kve       final        0 (+2.3)   0         +9.9      129 edges  0      55.83%       850.0 x 425.0
 ====  ========  ========  ===========  =========  ========  ========  =========  =====  ===========  =========================
 
 Runs marked (trial) ran on working copies of the RTL and flow that
@@ -60,6 +61,42 @@ is the top on the grid of record 11, built with ``make THREADS=8
 final-kve`` on the flow of commit 81ae807 from the floorplan on, with run
 21's partition; its floorplan DEF is byte-identical to the one built
 before the grid script recorded its plan.
+
+Run 23 is the top on the grid of 2.0 um M9 straps (record 13), built with
+``make THREADS=8 final-kve`` from the floorplan on at commit e6f00c0, and
+its ECO stage again at commit 54a020c, with run 21's partition, which
+rebuilt byte for byte (DEF sha256 77d307ff). The GDS of both levels was
+written again without timestamps at commit 6e141c9.
+
+The whole runs of run 23 are given first (records 13, section 5), then
+the earlier ones. The partition's started at commit 6e141c9 and the top's
+at 3193844, both on the layouts of run 23.
+
+===========  ======================================  ======================================
+Check        kve_part (run 23, whole run)            kve (run 23, whole run)
+===========  ======================================  ======================================
+slack        pass, 54 items; setup +18.0 ps,         pass, 63 items; setup +8.5 ps,
+             hold +6.8 ps                            hold +5.6 ps
+electrical   pass, 19 items                          pass, 19 items
+routing      pass, 6 items                           pass, 6 items
+drc          pass (84 of 420 windows)                fail on its stale pending row only
+                                                     (731 of 3,655 windows)
+lvs          pass                                    pass
+power        91.31 mW over the whole bench run       421.15 mW with the partitions, over
+             (estimate)                              the whole bench run (estimate)
+ir           pass; VDD 0.370%, VSS 0.348%            open; VDD 3.77%, VSS 3.66% (kve:ir)
+clocks       pass                                    pass, 18 items
+sdc          pass                                    pass, 33 items
+constrained  pass                                    pass, 26 items
+gatesim      pass, 24 of 24                          pass, 24 of 24
+mutants      pass; 26 of 30, 17 of 20                pass; 26 of 30, 17 of 20
+levels       n/a                                     pass
+verdict      SIGNOFF PASS, 28 checks                 FAIL on drc (stale row), ir open
+===========  ======================================  ======================================
+
+With the full-rate window that the configurations now name, the power
+and IR checks alone give 109.42 mW a partition (IR 0.381% and 0.361%) and
+70.06 mW for the top's own cells (record 13, section 3).
 
 The sign-off command's checks on the routed levels are given below, first
 the last whole runs (the partition on run 21 and the top on run 20, both
@@ -174,4 +211,6 @@ Record                              Decision
 ``09_clock_insertion.rst``          Clock insertion and skew; trunk not adopted
 ``10_sram_power.rst``               Each SRAM counted once in the power check
 ``11_top_grid_partitions.rst``      Top grid that carries the partitions
+``12_bist_gate.rst``                Memory BIST on the final netlists
+``13_run23_closure.rst``            M9 within its width rule, run 23 sign-off
 ==================================  ==========================================
