@@ -187,8 +187,11 @@ and levels, which accepts the partition's run. Its verdict is FAIL: DRC
 finds no marker in the rules it judges, but fails on the pending row
 ``kve:drc``, which no longer had anything to cover and was removed after
 the run. IR is open under ``kve:ir`` (section 3). Both whole runs took
-power over the whole bench run, before the window of section 3 was named,
-so they must be taken again with it.
+power over the whole bench run, before the window of section 3 was named.
+A second whole run of the partition with the window, started at commit
+fbe2362 (``runs/signoff/kve_part_run23_window.txt``), gives SIGNOFF PASS
+with 109.42 mW and IR 0.381% and 0.361%; the top's whole run must be taken
+again with it.
 
 =============  ==============================  ==============================
 Check          kve_part                        kve

@@ -94,9 +94,11 @@ levels       n/a                                     pass
 verdict      SIGNOFF PASS, 28 checks                 FAIL on drc (stale row), ir open
 ===========  ======================================  ======================================
 
-With the full-rate window that the configurations now name, the power
-and IR checks alone give 109.42 mW a partition (IR 0.381% and 0.361%) and
-70.06 mW for the top's own cells (record 13, section 3).
+With the full-rate window that the configurations now name, the
+partition's second whole run (commit fbe2362,
+``runs/signoff/kve_part_run23_window.txt``) gives SIGNOFF PASS with 109.42
+mW a partition and IR 0.381% and 0.361%, and the top's power check alone
+gives 70.06 mW for the top's own cells (record 13, section 3).
 
 The sign-off command's checks on the routed levels are given below, first
 the last whole runs (the partition on run 21 and the top on run 20, both

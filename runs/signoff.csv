@@ -27,7 +27,7 @@ kve_part,excepted_endpoints,0
 kve_part,exceptions,4
 kve_part,hold_slack_ns,0.006844
 kve_part,period_ns,0.909
-kve_part,power_mw,91.3058
+kve_part,power_mw,109.415
 kve_part,setup_slack_ns,0.018005
 kve_part,synth_cells,76839
 kve_part,timed_endpoints,126360

@@ -58,7 +58,10 @@ Closed:
 
 * The partition has **SIGNOFF PASS** in its whole run of run 23 with
   `--record`: 28 checks pass, among them slack, IR, DRC, LVS, equivalence,
-  the gate-level check (24 of 24), coverage and mutants.
+  the gate-level check (24 of 24), coverage and mutants. A second whole run
+  with the power window, started at commit fbe2362, passes as well
+  (`runs/signoff/kve_part_run23_window.txt`: 109.42 mW, IR 0.381% and
+  0.361%).
 * The top's whole run of run 23 with `--record` passes 27 checks, among
   them slack, clocks, sdc, constrained, exceptions, LVS, routing,
   equivalence, the gate-level check (24 of 24), mutants and levels. Its
@@ -91,11 +94,11 @@ Open, with the rows of `signoff/pending`:
   each partition at one terminal and reads 3.77% and 3.66%. The grid must
   carry the south-west corner better before it can freeze (record 13,
   section 3).
-* Power window. The whole runs of run 23 took power over the whole bench
-  run (91.31 mW a partition); the sign-off configurations now name the
-  full-rate window that the testbench marks, which the figures above use
-  from runs of the power and IR checks alone. Both whole runs must be
-  taken again with it.
+* Power window. The top's whole run of run 23 took power over the whole
+  bench run (91.31 mW a partition); the sign-off configurations now name
+  the full-rate window that the testbench marks. The partition's second
+  whole run uses it; the top's power at the window comes from its power
+  check alone, and the top's whole run must be taken again with it.
 * Flat timing fails at SS by 14.9 ps on `prob_data` port paths that carry
   ten hold buffers: in flat timing the port budgets count from the mean
   arrival of all registers, the partitions' included, which lies about
@@ -150,8 +153,10 @@ It runs the sign-off command's bench, coverage and mutant checks at both
 levels, the flow at full size to the routed and filled database and its GDS,
 the early sign-off of each placed level, the floorplan, grid, feed-point and
 bump-map checks, the equivalence proofs of both final netlists, BIST on the
-final netlists and every own check's bad input. CI last passed from a fresh
-clone of commit 7f01247; the changes since were run through their own targets only.
+final netlists and every own check's bad input. CI passed from a fresh
+clone of commit fbe2362 with an empty home folder (34 minutes), and rebuilt
+both levels' final netlists, DEFs and GDS byte for byte (the top's netlist
+sha256 c146d286, the partition's 2474ca52).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
 hand-off views, runs the whole sign-off of the partition and then of the
