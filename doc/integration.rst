@@ -339,9 +339,11 @@ array is summarized below.
 Item                            Value
 ==============================  ==================================================
 Pitch                           50 um in both directions
-Sites                           17 columns by 8 rows, centred on the die
-Origin                          ``B_00_00`` at (25.0, 37.5) um, ``B_cc_rr`` at
-                                (25.0 + 50 cc, 37.5 + 50 rr) um
+Sites                           17 columns by 8 rows, the first column and
+                                row half a pitch from the die's west and
+                                south edges, 50 um free at the north edge
+Origin                          ``B_00_00`` at (25.0, 25.0) um, ``B_cc_rr`` at
+                                (25.0 + 50 cc, 25.0 + 50 rr) um
 Pad                             16.0 um
 Net                             VDD where column and row add up to an even
                                 number, VSS where they add up to an odd one
