@@ -166,22 +166,48 @@ macro-libs: $(MACRO_LIBS)
 # Whole sign-off from a clean checkout
 # ============================================================================
 
-# The partition is signed off first, because the top's check of levels
-# reads the partition's run under build/signoff.
-signoff: handoff macro-libs
-	signoff run signoff/kve_part.toml
-	signoff run signoff/kve.toml
-	$(MAKE) check-floorplan equiv
-	$(MAKE) check-scan SCAN_STAGE=6_final
-	$(MAKE) check-four-state bist-gate
-	$(MAKE) spef
-	$(MAKE) check-flat-timing FLAT_STAGE=6_final FLAT_CLOCKS=propagated \
-	  $(foreach corner,SS FF,FLAT_TOP_SPEF_$(corner)=$(BUILD)/kve/6_final.spef \
-	    FLAT_PART_SPEF_$(corner)=$(BUILD)/kve_part/6_final.spef)
-	$(MAKE) check-top-ir
-	$(MAKE) check-ir-total IR_TOP_TERM=own
+# SIGNOFF_FLAGS passes options to both sign-off runs (for example --record),
+# and SIGNOFF_JOBS their core count. The partition is signed off first,
+# because the top's check of levels reads the partition's run under
+# build/signoff. Every step runs whatever the steps before it gave, and the
+# step list under build/ gives each step's outcome: the target fails when any
+# step failed, after the last one.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
+RELEASE_STEPS := $(BUILD)/release_steps.txt
 
-.PHONY: spef handoff signoff
+# Arguments: step list, command
+run_step = @echo "step: $(2)"; if $(2); then echo "PASS  $(2)" >> $(1); else echo "FAIL  $(2)" >> $(1); fi
+end_steps = @echo "steps:"; cat $(1); if grep -q "^FAIL" $(1); then echo "a step failed: $(1)"; exit 1; fi
+
+signoff: handoff macro-libs
+	@mkdir -p $(BUILD); rm -f $(SIGNOFF_STEPS)
+	$(call run_step,$(SIGNOFF_STEPS),signoff run signoff/kve_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call run_step,$(SIGNOFF_STEPS),signoff run signoff/kve.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) check-floorplan)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) equiv)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) check-scan SCAN_STAGE=6_final)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) check-four-state)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) bist-gate)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) spef)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) check-flat-timing FLAT_STAGE=6_final FLAT_CLOCKS=propagated \
+	  $(foreach corner,SS FF,FLAT_TOP_SPEF_$(corner)=$(BUILD)/kve/6_final.spef \
+	    FLAT_PART_SPEF_$(corner)=$(BUILD)/kve_part/6_final.spef))
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) check-top-ir)
+	$(call run_step,$(SIGNOFF_STEPS),$(MAKE) check-ir-total IR_TOP_TERM=own)
+	$(call end_steps,$(SIGNOFF_STEPS))
+
+# The release bars allow no open item. Each level's release run writes under
+# build/release, so that the top's check of levels still reads the
+# partition's whole run of make signoff.
+release: macro-libs
+	@mkdir -p $(BUILD); rm -f $(RELEASE_STEPS)
+	$(call run_step,$(RELEASE_STEPS),signoff run signoff/kve_part.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/kve_part)
+	$(call run_step,$(RELEASE_STEPS),signoff run signoff/kve.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/kve)
+	$(call end_steps,$(RELEASE_STEPS))
+
+.PHONY: spef handoff signoff release
 
 # ============================================================================
 # Picture for the README
