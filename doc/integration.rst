@@ -363,12 +363,15 @@ the left and bump column 11, rows 4 to 7, enlarged on the right. It is drawn by
 8.2 Frozen grid
 ---------------
 
-The top's grid below is that of commit e6f00c0. It is **not frozen**: its DRC and
-grid checks pass in the top's sign-off of run 23, but with power taken over the
-workload's full-rate steps the top's own drop on VSS reads 2.03% against its
-1.8% share (section 10, record 13). It replaces the grid of run 22, whose
-10.3 um and 9.24 um M9 straps broke the 2.0 um maximum width of M9 (record 11,
-section 4). Each value below is set in ``flow/kve/grid.tcl`` and
+The grid of both levels is **frozen at commit c69a158**: the bump map
+``doc/kve_bumps.txt`` (``flow/kve/bumps.tcl``), ``flow/kve/grid.tcl`` and
+``flow/kve_part/grid.tcl``. A later change to any of them needs a reason from a
+report. The top's straps are those of commit e6f00c0 (record 13), and commit
+c69a158 moved the bump rows to start half a pitch from the south edge, which
+brought the top's own drop at the workload's power within its 1.8% share on
+both rails (record 14). The grid replaces that of run 22, whose 10.3 um and
+9.24 um M9 straps broke the 2.0 um maximum width of M9 (record 11, section 4).
+Each value below is set in ``flow/kve/grid.tcl`` and
 ``flow/kve_part/grid.tcl`` and was read back from the routed DEFs. Widths,
 pitches and offsets are in um, and a pitch is that of one net. Offsets are
 from the lower-left corner of the level's core. Where the straps of a layer

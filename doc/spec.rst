@@ -617,7 +617,9 @@ registers that drive them, and the heap loop pays for that skew.
 
 Power comes only from a 50 um checkerboard of VDD and VSS bumps on M9, with no
 bump over the keep-out. A rail's nearest bumps are on the diagonal, 71 um apart.
-The grid is built as below.
+The array's first column and first row lie half a pitch (25 um) from the die's
+west and south edges, so that the partitions along the south edge are near a
+bump row; the north edge keeps 50 um free of bumps. The grid is built as below.
 
 =========  ==================================================================
 Level      Layers
@@ -639,6 +641,11 @@ kve        M7 straps at 10.8 um over the band and at 5.4 um over each
 
 Signals use M1 to M6 in a partition and M1 to M7 in the top level. M8 and M9
 carry power only, and each bump is a feed area rather than a point.
+
+The grid is frozen at commit c69a158: the bump map (``flow/kve/bumps.tcl``,
+``doc/kve_bumps.txt``) and both levels' grid scripts (``flow/kve/grid.tcl``,
+``flow/kve_part/grid.tcl``). A later change to any of them needs a reason from
+a report. The Baitfish-KVE Integration Notes, section 8, list every layer.
 
 10.2 IR budget
 --------------

@@ -11,7 +11,7 @@ kve,exceptions,26
 kve,hold_slack_ns,0.005599
 kve,max_delays_ns,0.9
 kve,period_ns,0.909
-kve,power_mw,421.148
+kve,power_mw,507.725
 kve,setup_slack_ns,0.008464
 kve,synth_cells,33669
 kve,timed_endpoints,91446
