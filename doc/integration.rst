@@ -353,12 +353,12 @@ Left out                        ``B_11_06`` (VSS) and ``B_12_06`` (VDD), whose
 ==============================  ==================================================
 
 A rail's nearest bumps are 71 um apart on the diagonal. The picture below shows
-the bumps of run 23 over the M8 and M9 straps of its DEF, with the whole die on
-the left and bump column 11, rows 4 to 7, enlarged on the right. It is drawn by
+the bumps of commit c69a158 over the M8 and M9 straps of run 23's DEF, with the
+whole die on the left and bump column 11, rows 4 to 7, enlarged on the right. It is drawn by
 ``make bump-picture`` (``scripts/bump_picture.py``).
 
 .. image:: images/kve_bumps.png
-   :alt: Bumps of run 23 over the top's M8 and M9 straps, and bump column 11 enlarged beside the keep-out
+   :alt: Bumps of commit c69a158 over the top's M8 and M9 straps of run 23, and bump column 11 enlarged beside the keep-out
 
 8.2 Frozen grid
 ---------------
@@ -477,22 +477,23 @@ Item                                            Value (estimate)
 SRAMs of the block, plan                        0.28 W
 Block at full-rate steps, plan                  0.55 W
 Supply current at 0.63 V, plan                  0.87 A, 13 mA a VDD bump
-One partition, run 23                           109.42 mW
-Block with its four partitions, run 23          507.7 mW
-Current a VDD bump, run 23                      12 mA (0.806 A over 67 bumps)
-Partition drop, run 23                          VDD 0.38%, VSS 0.36%
-Top drop, sign-off, run 23                      VDD 3.77%, VSS 3.66% (whole
-                                                bench run's power)
-Top drop, own check, run 23                     VDD 1.54%, VSS 2.03%
-Both levels at 1.25 times, run 23               VDD 2.40%, VSS 2.99%
+One partition, release 1.0                      109.42 mW
+Block with its four partitions, release 1.0     507.7 mW
+Current a VDD bump, release 1.0                 12 mA (0.806 A over 67 bumps)
+Partition drop, release 1.0                     VDD 0.38%, VSS 0.36%
+Top drop, own check, release 1.0                VDD 1.29%, VSS 1.65%
+Top drop, sign-off, release 1.0                 VDD 4.50%, VSS 4.24% (each
+                                                partition loaded at one point)
+Both levels at 1.25 times, release 1.0          VDD 2.08%, VSS 2.51%
 ==============================================  ===============================
 
-The run 23 figures are taken over the workload's full-rate steps (record 13,
-section 3, and the Baitfish-KVE IR Drop Report), except the top's sign-off
-drop, which comes from its whole run over the whole bench run. The top's sign-off check loads each partition at
-one point at its centre, and ``make check-top-ir`` spreads each partition's load
-along its M6 pins. The plan's current a bump divides 0.87 A among the 67 VDD
-bumps.
+The release 1.0 figures come from ``make signoff`` on a clean checkout of
+commit f3c2fde and are taken over the workload's full-rate steps (record 15
+and the Baitfish-KVE IR Drop Report). The top's sign-off check loads each
+partition at one point at its centre, and ``make check-top-ir`` spreads each
+partition's load along its M6 pins; the own check stands in for the
+sign-off's (``kve:ir`` in ``signoff/pending``). The plan's current a bump
+divides 0.87 A among the 67 VDD bumps.
 
 The figures do not cover the following:
 
