@@ -68,9 +68,46 @@ its ECO stage again at commit 54a020c, with run 21's partition, which
 rebuilt byte for byte (DEF sha256 77d307ff). The GDS of both levels was
 written again without timestamps at commit 6e141c9.
 
-The whole runs of run 23 are given first (records 13, section 5), then
-the earlier ones. The partition's started at commit 6e141c9 and the top's
-at 3193844, both on the layouts of run 23.
+Release 1.0 (record 15) is ``make signoff`` from a clean checkout of commit
+f3c2fde, which rebuilt both levels of run 23 byte for byte (DEF sha256
+77d307ff and 1207da82) and signed them off with the bump rows of commit
+c69a158 (record 14) and power over the workload's full-rate steps. Its
+whole runs, with ``--record``, and its release runs are given first:
+
+===========  ======================================  ======================================
+Check        kve_part (release 1.0, whole run)       kve (release 1.0, whole run)
+===========  ======================================  ======================================
+slack        pass, 54 items; setup +18.0 ps,         pass, 63 items; setup +8.5 ps,
+             hold +6.8 ps                            hold +5.6 ps
+electrical   pass, 19 items                          pass, 19 items
+routing      pass, 6 items                           pass, 6 items
+drc          pass                                    pass
+lvs          pass                                    pass
+power        109.42 mW (estimate)                    507.72 mW with the partitions, 70.06
+                                                     mW of its own (estimate)
+ir           pass; VDD 0.381%, VSS 0.361%            open (tool: row kve:ir); VDD 4.50%,
+                                                     VSS 4.24%; own check 1.29%, 1.65%
+clocks       pass, 15 items                          pass, 18 items
+sdc          pass, 29 items                          pass, 33 items
+constrained  pass, 26 items                          pass, 26 items
+gatesim      pass, 24 of 24                          pass, 24 of 24
+mutants      pass; 26 of 30, 17 of 20                pass; 26 of 30, 17 of 20
+levels       n/a                                     pass
+verdict      SIGNOFF PASS, 28 checks                 SIGNOFF OPEN, 28 checks pass, ir open
+                                                     on its tool: row only
+--release    SIGNOFF PASS, 29 checks                 SIGNOFF FAIL: 29 checks pass; ir fails
+                                                     on its tool: row, as the release bars
+                                                     allow no open item
+===========  ======================================  ======================================
+
+The excerpts are ``runs/signoff/kve_part_run23_release_signoff.txt``,
+``kve_run23_release_signoff.txt``, ``kve_part_run23_release.txt`` and
+``kve_run23_release.txt``.
+
+The earlier whole runs of run 23 follow (records 13, section 5). The
+partition's started at commit 6e141c9 and the top's at 3193844, both on the
+layouts of run 23, with the bump array centred on the die and power over
+the whole bench run.
 
 ===========  ======================================  ======================================
 Check        kve_part (run 23, whole run)            kve (run 23, whole run)
@@ -215,4 +252,7 @@ Record                              Decision
 ``11_top_grid_partitions.rst``      Top grid that carries the partitions
 ``12_bist_gate.rst``                Memory BIST on the final netlists
 ``13_run23_closure.rst``            M9 within its width rule, run 23 sign-off
+``14_bump_rows.rst``                Bump rows from the die's south edge
+``15_release.rst``                  Release 1.0: make signoff from a clean
+                                    checkout, release runs
 ==================================  ==========================================

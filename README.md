@@ -10,40 +10,60 @@ hardened partition `kve_part`, with 100 SRAM macros.
 
 ![Routed top level: four partitions along the south edge, slot-map pairs in the top band, the command intake and victim queue at the east end](doc/images/kve_layout.png)
 
-The picture is the routed top level of run 23 (see `runs/`), drawn by
-`make final-kve` and scaled down by `make readme-picture`. The routed
-partition is in `doc/images/kve_part_layout.png`, and the bumps over the
-top's M8 and M9 straps in `doc/images/kve_bumps.png`.
+The picture is the routed top level of run 23, which release 1.0 rebuilt
+byte for byte, drawn by `make final-kve` and scaled down by
+`make readme-picture`. The routed partition is in
+`doc/images/kve_part_layout.png`, and the bumps over the top's M8 and M9
+straps in `doc/images/kve_bumps.png`.
+
+## Release 1.0
+
+Release 1.0 is commit f3c2fde. From a clean checkout of it, `make signoff`
+ran once: it rebuilt both levels to GDS and the hand-off views, byte for
+byte the layouts of run 23, ran the whole sign-off of each level with
+`--record`, and then the own checks; `make release` then ran
+`signoff run --release` at both levels (`runs/15_release.rst`).
+
+| Run | kve_part | kve |
+|---|---|---|
+| `signoff run` (whole, `--record`) | **SIGNOFF PASS**, 28 checks | **SIGNOFF OPEN**: 28 checks pass, levels among them; ir open on its `tool:` row only |
+| `signoff run --release` | **SIGNOFF PASS**, 29 checks | **SIGNOFF FAIL**: 29 checks pass; ir fails on its `tool:` row, since the release bars allow no open item |
+| Own checks of `make signoff` | 10 of 11 steps pass; flat timing fails at SS (below) | |
+
+The grid of both levels is frozen at commit c69a158: the bump map
+(`flow/kve/bumps.tcl`, `doc/kve_bumps.txt`) and the grid scripts
+`flow/kve/grid.tcl` and `flow/kve_part/grid.tcl` (Baitfish-KVE
+Specification, section 10.1). A later change to any of them needs a reason
+from a report.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Unless a row says otherwise, the figures come from run 23: the
-partition of run 21 (rebuilt byte for byte) and the top on the grid of
-2.0 um M9 straps, the layouts of commit 3193844. The partition's whole
-sign-off run started at commit 6e141c9 with the testbench of 78101c7
-(`runs/signoff/kve_part_run23.txt`), and the top's at 3193844
-(`runs/signoff/kve_run23.txt`). Records are listed in `runs/README.rst`.
+figure. Unless a row says otherwise, the figures come from release 1.0:
+`make signoff` from a clean checkout of commit f3c2fde, on run 23's
+layouts (`runs/signoff/kve_part_run23_release_signoff.txt`,
+`runs/signoff/kve_run23_release_signoff.txt`). Records are listed in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, clk_core | 0.909 ns at SS, 5% OCV, 25 ps uncertainty | partition setup +18.0 ps; top setup +8.5 ps, every mode and corner | sign-off slack check, whole runs of run 23 |
-| Hold, SS, TT and FF | 8 ps uncertainty | partition +6.8 ps; top +5.6 ps (test modes at FF, `prob_data` into the spine) | same |
+| Clock, clk_core | 0.909 ns at SS, 5% OCV, 25 ps uncertainty | partition setup +18.0 ps; top setup +8.5 ps, every mode and corner | sign-off slack check, whole runs of release 1.0 |
+| Hold, SS, TT and FF | 8 ps uncertainty | partition +6.8 ps; top +5.6 ps (capture mode at FF, `prob_data` into the spine) | same |
 | Clock trees, port skew, constraints | no miss in any mode | partition and top pass clocks, sdc, constrained and exceptions in func, shift and capture (top: 18, 33 and 26 items) | same |
-| Flat timing, top with four partitions | no miss | **fail**: SS setup -14.9 ps (TNS -1,227 ps), hold +22.7 ps; FF setup +199.4 ps, hold +5.4 ps | `make check-flat-timing` on the final netlists and hand-off SPEF of run 23 (record 13, section 4) |
+| Flat timing, top with four partitions | no miss | **fail**: SS setup -14.9 ps, hold +22.7 ps; FF setup +199.4 ps, hold +5.4 ps | `make check-flat-timing` in `make signoff` of release 1.0, the FF corner run on its own after it (record 15, section 4) |
 | Step time | 256 cycles a step | 256 | bench `workload` run, both levels |
 | Victim latency | 40 cycles | 34 | bench `latency` run, both levels |
-| Partition utilization | 63% | 62.00% after routing | flow report, run 21 |
-| Scan chains | at most 2,000 flops, balanced | 12 x 1,629 to 1,630 a partition, 8 x 1,593 to 1,594 and 1 x 69 at the top | chain reports, runs 21 and 23 |
-| Memory BIST | every macro, from the register port, on the final netlist | 12 of 12 gate-level runs pass: no fault, and each macro type faulted in turn, reported at exactly its macros | `make bist-gate` on run 23's final netlists (record 12) |
-| Static IR drop, partition | 0.6% a rail | VDD 0.381%, VSS 0.361% at the full-rate window (0.370% and 0.348% over the whole bench run) | sign-off IR check (`build/lead/part-window`; whole run of run 23) |
-| Static IR drop, top | 1.8% a rail, fed at the bumps | **fail**: own spread-load check VDD 1.54%, VSS 2.03% at the full-rate window; sign-off, loading each partition at one point, VDD 3.77%, VSS 3.66% over the whole bench run | `make check-top-ir`; sign-off IR check, whole run of run 23 (record 13, section 3) |
-| Static IR drop, both levels | 3% a rail at 1.25 x the workload's power | VDD 2.40%, VSS 2.99% (pass, no margin) | `make check-ir-total IR_TOP_TERM=own` at the full-rate window |
-| Power at SS | estimate only | 109.42 mW a partition (63 mW of SRAMs at the specification's figures) and 70.06 mW of the top's own, 507.7 mW in all, at the full-rate window; estimates | sign-off power checks with the window (record 13, section 3) |
-| Cells | about 290,000 (estimate) | 340,790 synthesized logic cells (4 x 76,783 + 33,658) | sign-off levels figure, top whole run of run 23 |
+| Partition utilization | 63% | 62.00% after routing | sign-off figure, partition's whole run |
+| Scan chains | at most 2,000 flops, balanced | 12 x 1,629 to 1,630 a partition, 8 x 1,593 to 1,594 and 1 x 69 at the top | chain reports, runs 21 and 23; `make check-scan` shifts every chain on the final netlists |
+| Memory BIST | every macro, from the register port, on the final netlist | 12 of 12 gate-level runs pass: no fault, and each macro type faulted in turn, reported at exactly its macros | `make bist-gate` in `make signoff` of release 1.0 (record 12) |
+| Static IR drop, partition | 0.6% a rail | VDD 0.381%, VSS 0.361% | sign-off IR check, partition's whole run |
+| Static IR drop, top | 1.8% a rail, fed at the bumps | VDD 1.286%, VSS 1.647% by the own spread-load check, which stands in for the sign-off check (`kve:ir`, a `tool:` row); sign-off, loading each partition at one terminal: VDD 4.50%, VSS 4.24% | `make check-top-ir` in `make signoff`; sign-off IR check (record 14, record 15) |
+| Static IR drop, both levels | 3% a rail at 1.25 x the workload's power | VDD 2.084%, VSS 2.510% | `make check-ir-total IR_TOP_TERM=own` in `make signoff` |
+| Power at SS | estimate only | 109.42 mW a partition (63 mW of SRAMs at the specification's figures) and 70.06 mW of the top's own, 507.72 mW in all, over the workload's full-rate steps; estimates | sign-off power checks, whole runs of release 1.0 |
+| Cells | about 290,000 (estimate) | 340,790 synthesized logic cells (4 x 76,783 + 33,658) | sign-off levels figure, top's whole run |
 | Macros | 100 | 100 (4 x 23 + 8) | floorplan check |
-| Mutants | 85% of all, 70% of control | partition 26 of 30 (87%) and 17 of 20 (85%); top 26 of 30 (87%) and 17 of 20 (85%) | sign-off mutants check, whole runs of run 23 |
-| Coverage | 90% of lines and branches | partition 99.1% of lines and 97.5% of branches; top 99.3% and 98.0% | sign-off coverage check, whole runs of run 23 |
+| Mutants | 85% of all, 70% of control | partition 26 of 30 (87%) and 17 of 20 (85%); top 26 of 30 (87%) and 17 of 20 (85%) | sign-off mutants check, whole runs of release 1.0 |
+| Coverage | 90% of lines and branches | partition 99.1% of lines and 97.5% of branches; top 99.3% and 98.0% | sign-off coverage check, whole runs of release 1.0 |
 
 All power and IR figures rest on the SRAMs' power as the specification
 states it, so all are estimates. The die is 850 x 425 um (361,250 um2)
@@ -52,62 +72,57 @@ with a core of 355,726.9 um2, and the partition 202.5 x 197.1 um
 
 ## Status
 
-The design is **not signed off**, and the top grid is **not frozen**.
+The partition is **signed off** (SIGNOFF PASS in its whole run and its
+release run). The top is **not signed off**: its whole run is SIGNOFF OPEN
+on the `tool:` row `kve:ir` alone, and its release run fails on that row,
+because the release bars allow no open item.
 
 Closed:
 
-* The partition has **SIGNOFF PASS** in its whole run of run 23 with
-  `--record`: 28 checks pass, among them slack, IR, DRC, LVS, equivalence,
-  the gate-level check (24 of 24), coverage and mutants. A second whole run
-  with the power window, started at commit fbe2362, passes as well
-  (`runs/signoff/kve_part_run23_window.txt`: 109.42 mW, IR 0.381% and
-  0.361%).
-* The top's whole run of run 23 with `--record` passes 27 checks, among
-  them slack, clocks, sdc, constrained, exceptions, LVS, routing,
-  equivalence, the gate-level check (24 of 24), mutants and levels. Its
-  verdict is FAIL only because DRC, which finds no marker, failed on the
-  pending row `kve:drc` that it no longer needed (removed since); IR is
-  open under `kve:ir`.
-* The top's M9 straps are 2.0 um wide, within the deck's maximum, and
-  the top's DRC passes on the sign-off's 731 of 3,655 windows. The grid
-  check finds every strap that the grid script requests (101 M9 straps a
-  net).
+* The partition: SIGNOFF PASS in the whole run of release 1.0 with
+  `--record` (28 checks: slack, IR, DRC, LVS, equivalence, the gate-level
+  check with 24 of 24, coverage and mutants among them) and in its release
+  run (29 checks).
+* The top: 28 checks pass in the whole run of release 1.0, among them
+  slack, clocks, sdc, constrained, exceptions, DRC, LVS, routing,
+  equivalence, the gate-level check (24 of 24), mutants and levels.
+* The top's own drop meets its 1.8% share on both rails at the workload's
+  power (VDD 1.29%, VSS 1.65%), and the sum of both levels at 1.25 times
+  meets 3% (2.08% and 2.51%), since the bump rows start half a pitch from
+  the south edge (record 14). The grid is frozen at c69a158.
 * Memory BIST on the final netlists of both levels (record 12).
-* Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
-  TT and FF written one corner a session, netlist, SPEF, mode SDCs, bump
-  map and a manifest of checksums. The bump map is committed as
-  `doc/kve_bumps.txt`, and CI fails when it is stale.
+* Hand-off views of both levels (`make handoff`, built by `make signoff`):
+  GDS, LEF, Liberty at SS, TT and FF written one corner a session,
+  netlist, SPEF, mode SDCs, bump map and a manifest of checksums. The bump
+  map is committed as `doc/kve_bumps.txt`, and CI fails when it is stale.
 * The interface specification gives the outcome of every pair of requests
   that can meet on one slot, head or resource (section 8).
-* Own checks on the final netlists: scan shift through every chain, the
-  four-state reset simulation, the floorplan and grid checks, BIST and the
-  worst-path tables of the top, which agree with the sign-off within 1 ps
-  in all nine modes and corners. Each own check fails on its bad input in
-  `make check-bad-inputs`.
+* Own checks on the final netlists in `make signoff`: scan shift through
+  every chain, the four-state reset simulation, the floorplan and grid
+  checks, equivalence, BIST, the top grid's IR and the sum of both levels.
+  The worst-path tables of the top agree with the sign-off within 1 ps in
+  all nine modes and corners (record 13). Each own check fails on its bad
+  input in `make check-bad-inputs`.
 
 Open, with the rows of `signoff/pending`:
 
-* kve:ir. With power taken over the workload's full-rate steps, the own
-  check misses the top's 1.8% share on VSS (2.03%) at the south-west
-  corner of `u_part0`, the farthest point from the VSS bumps; the sum of
-  both levels at 1.25 times is 2.99% against 3%. The sign-off check loads
-  each partition at one terminal and reads 3.77% and 3.66%. The grid must
-  carry the south-west corner better before it can freeze (record 13,
-  section 3).
-* Power window. The top's whole run of run 23 took power over the whole
-  bench run (91.31 mW a partition); the sign-off configurations now name
-  the full-rate window that the testbench marks. The partition's second
-  whole run uses it; the top's power at the window comes from its power
-  check alone, and the top's whole run must be taken again with it.
-* Flat timing fails at SS by 14.9 ps on `prob_data` port paths that carry
-  ten hold buffers: in flat timing the port budgets count from the mean
-  arrival of all registers, the partitions' included, which lies about
-  20 ps after the top's own. The cure is in the top's clock tree, whose
-  spine registers are clocked about 150 ps before the mean (record 13,
-  section 4; record 09, section 9).
-* The top's registers spread 74.0 ps at SS (record 09, section 9).
-* Release 1.0 (`make signoff` from a clean checkout and `signoff run
-  --release`) has not run.
+* kve:ir, a `tool:` row. The sign-off's IR check loads each hardened
+  partition at one terminal at its centre, so a few M7 straps carry a
+  partition's whole current, and reads VDD 4.50% and VSS 4.24%. On the
+  same layout, power and bumps the own check reads 4.51% and 4.36% with
+  that load, and 1.29% and 1.65% with each partition's current spread
+  along its M6 pins. `scripts/check_top_ir.py` (`make check-top-ir`)
+  stands in for the sign-off check (doc/ir_report.rst, section 8).
+* Flat timing fails at SS by 14.9 ps on `prob_data` input paths. In flat
+  timing the input budget counts from the mean clock arrival of all
+  registers, the partitions' 78,200 included, and the reference moves
+  36.7 ps later than in the top's own timing. The top's own window on
+  these paths is 16 ps wide (setup +10.4 ps at SS, hold +5.6 ps at FF), so
+  no change to their data paths meets both; it is narrowed by the derate
+  on about 950 ps of clock insertion delay (record 15, section 4). At FF
+  flat timing passes (setup +199.4 ps, hold +5.4 ps).
+* The top's registers spread 73 ps at SS (clock skew figure of the top's
+  whole run; record 09, section 9).
 
 Weaknesses found and not yet mended:
 
@@ -132,6 +147,8 @@ Weaknesses found and not yet mended:
   has been low at five edges in a row and then released; a core reset that
   is not asserted at power-up can still start them early from some
   power-up states.
+* Package and bump resistance, current density and dynamic drop are not
+  covered by any IR figure (doc/ir_report.rst, section 9).
 
 ## RTL freeze
 
@@ -153,16 +170,21 @@ It runs the sign-off command's bench, coverage and mutant checks at both
 levels, the flow at full size to the routed and filled database and its GDS,
 the early sign-off of each placed level, the floorplan, grid, feed-point and
 bump-map checks, the equivalence proofs of both final netlists, BIST on the
-final netlists and every own check's bad input. CI passed from a fresh
-clone of commit fbe2362 with an empty home folder (34 minutes), and rebuilt
-both levels' final netlists, DEFs and GDS byte for byte (the top's netlist
+final netlists and every own check's bad input. CI passed from a fresh clone
+of commit f3c2fde with an empty home folder (33 minutes), and rebuilt both
+levels' final netlists, DEFs and GDS byte for byte (the top's netlist
 sha256 c146d286, the partition's 2474ca52).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
 hand-off views, runs the whole sign-off of the partition and then of the
-top, and runs the own checks (floorplan, scan shift, four-state reset,
-BIST, flat timing, the top grid's IR drop with the partitions' load spread,
-and the summed IR drop). It runs outside CI.
+top (`SIGNOFF_FLAGS=--record` records their figures), and runs the own
+checks (floorplan, equivalence, scan shift, four-state reset, BIST, flat
+timing, the top grid's IR drop with the partitions' load spread, and the
+summed IR drop). Every step runs, `build/signoff_steps.txt` lists each
+outcome, and the target fails when any step failed. `make release` then
+runs both levels with the release bars into `build/release`. Both run
+outside CI; for release 1.0 they took 3 hours 45 minutes on 15 cores, the
+partition's release run beside the top's whole run.
 
 `build/` is where everything is built; make it a link to a scratch folder if
 the checkout is on a small disk.
