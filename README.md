@@ -28,7 +28,7 @@ byte the layouts of run 23, ran the whole sign-off of each level with
 |---|---|---|
 | `signoff run` (whole, `--record`) | **SIGNOFF PASS**, 28 checks | **SIGNOFF OPEN**: 28 checks pass, levels among them; ir open on its `tool:` row only |
 | `signoff run --release` | **SIGNOFF PASS**, 29 checks | **SIGNOFF FAIL**: 29 checks pass; ir fails on its `tool:` row, since the release bars allow no open item |
-| Own checks of `make signoff` | 10 of 11 steps pass; flat timing fails at SS (below) | |
+| Own checks of `make signoff` (both levels) | 8 of 9 steps pass; flat timing of the top with its partitions fails at SS (below) | |
 
 The grid of both levels is frozen at commit c69a158: the bump map
 (`flow/kve/bumps.tcl`, `doc/kve_bumps.txt`) and the grid scripts
@@ -183,7 +183,7 @@ timing, the top grid's IR drop with the partitions' load spread, and the
 summed IR drop). Every step runs, `build/signoff_steps.txt` lists each
 outcome, and the target fails when any step failed. `make release` then
 runs both levels with the release bars into `build/release`. Both run
-outside CI; for release 1.0 they took 3 hours 45 minutes on 15 cores, the
+outside CI; for release 1.0 they took 3 hours 43 minutes on 15 cores, the
 partition's release run beside the top's whole run.
 
 `build/` is where everything is built; make it a link to a scratch folder if
@@ -192,7 +192,11 @@ the checkout is on a small disk.
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges what the
-project builds, and the synthesis, layout, simulation and equivalence tools
+project builds. Its IR check at the top loads each hardened partition at
+one terminal at its centre, which the design's partitions, fed along their
+M6 pins, can't meet; `scripts/check_top_ir.py` (`make check-top-ir`) stands
+in for it, and the item stays open as the `tool:` row `kve:ir` in
+`signoff/pending`. The project also needs the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, with their versions and the step each one
 runs. The own checks need Python 3 with numpy, and the pictures a Python
 with KLayout's module (`PYTHON_EXE`). OpenROAD draws the layout pictures
