@@ -240,7 +240,9 @@ Baitfish-KVE Interface Specification, section 7.
 Item                          Requirement or behaviour
 ============================  ===============================================
 ``rst_core_n`` low            At least 4 cycles of a running ``clk_core``
-``rst_reg_n`` low             At least 4 cycles of a running ``clk_reg``
+``rst_reg_n`` low             At least 4 cycles of a running ``clk_reg``,
+                              and ``clk_core`` as the Baitfish-KVE Interface
+                              Specification, section 7.2, requires
 Ports during a core reset     ``prob_ready``, ``cmd_ready`` and ``vic_valid``
                               clear at the third ``clk_core`` edge after the
                               assertion (fourth when it falls within the

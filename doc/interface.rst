@@ -362,7 +362,8 @@ The register port runs on ``clk_reg`` with a 4-phase level handshake:
 ``reg_addr[1:0]`` must be 0. The acknowledge latency is not fixed. A register on
 the core side crosses into ``clk_core`` and back, so its access needs
 ``clk_core`` running. Either clock may run at any period at or above its own
-(0.909 ns for ``clk_core``, 5.0 ns for ``clk_reg``), in any ratio to the other.
+(0.909 ns for ``clk_core``, 5.0 ns for ``clk_reg``), in any ratio to the other,
+except during a register reset (section 7.2).
 
 6.2 Register map
 ----------------
@@ -504,7 +505,9 @@ return to 0 and drops its own acknowledge. A write in progress is performed eith
 completely or not at all. A request that is still high when the register side
 leaves reset is served as a new request, so a write that was already performed
 can take effect a second time. ``rst_reg_n`` must be held low for at least 4 cycles
-of a running ``clk_reg``.
+of a running ``clk_reg``. When the reset can meet a core-side access, ``clk_core``
+must also run, with a period of at most that of ``clk_reg``, from the assertion
+until the register side has left reset.
 
 7.3 Memory BIST
 ---------------
