@@ -3,19 +3,19 @@ kve,bench_power_from_ns,17977
 kve,bench_power_to_ns,20304
 kve,bench_step_cycles,256
 kve,bench_victim_latency,34
-kve,cell_area_um2,11226.9
+kve,cell_area_um2,10862.8
 kve,core_area_um2,188138
 kve,die_area_um2,361250
 kve,excepted_endpoints,236
 kve,exceptions,26
-kve,hold_slack_ns,0.005599
+kve,hold_slack_ns,9.9e-05
 kve,max_delays_ns,0.9
 kve,period_ns,0.909
-kve,power_mw,507.725
-kve,setup_slack_ns,0.008464
+kve,power_mw,506.457
+kve,setup_slack_ns,0.019288
 kve,synth_cells,33669
 kve,timed_endpoints,91446
-kve,wire_length_um,1.60023e+06
+kve,wire_length_um,1.60115e+06
 kve_part,bench_power_from_ns,17977
 kve_part,bench_power_to_ns,20304
 kve_part,bench_step_cycles,256
