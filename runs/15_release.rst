@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Release 1.0: make signoff from a clean checkout
-=============================================
+===============================================
 
 Release 1.0 is commit f3c2fde: the layouts of run 23 with the bump rows of
 commit c69a158 (record 14), on which the grid of both levels is frozen, and

@@ -41,6 +41,7 @@ Run   Commit    Level     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  
 21    1499025   kve_part  final        0 (+12.4)  0         +7.1      4 edges    0      62.00%       202.5 x 197.1
 22    81ae807   kve       final        0 (+8.4)   0         +10.1     129 edges  0      56.00%       850.0 x 425.0
 23    6e141c9   kve       final        0 (+2.3)   0         +9.9      129 edges  0      55.83%       850.0 x 425.0
+24    e9cb931   kve       final        0 (+11.8)  0         +9.0      120 edges  0      55.73%       850.0 x 425.0
 ====  ========  ========  ===========  =========  ========  ========  =========  =====  ===========  =========================
 
 Runs marked (trial) ran on working copies of the RTL and flow that
@@ -67,6 +68,49 @@ Run 23 is the top on the grid of 2.0 um M9 straps (record 13), built with
 its ECO stage again at commit 54a020c, with run 21's partition, which
 rebuilt byte for byte (DEF sha256 77d307ff). The GDS of both levels was
 written again without timestamps at commit 6e141c9.
+
+Run 24 is the top on the designed clock trunk (record 16), built with
+``make THREADS=8 final-kve`` at commit e9cb931 on run 21's partition; it
+rebuilt byte for byte at commits 335f4ed and ec50e33 (DEF sha256
+5277d275). Its overflow is the count of edges in the global router's
+congestion report (``5_1_grt_congestion.rpt``), and its slack is the
+flow's own after the ECO stage; the sign-off reads setup +19.3 ps and hold
++0.1 ps.
+
+Release 1.1 (record 18) is ``make signoff`` from a clean checkout of
+commit ec50e33, which rebuilt run 21's partition and run 24's top byte for
+byte, with the release runs from a second clean checkout at ad980cf:
+
+===========  ======================================  ======================================
+Check        kve_part (release 1.1, whole run)       kve (release 1.1, whole run)
+===========  ======================================  ======================================
+slack        pass, 54 items; setup +18.0 ps,         pass, 63 items; setup +19.3 ps,
+             hold +6.8 ps                            hold +0.1 ps
+electrical   pass, 19 items                          pass, 19 items
+routing      pass, 6 items                           pass, 6 items
+drc          pass                                    pass
+lvs          pass                                    pass
+power        109.42 mW (estimate)                    506.46 mW with the partitions, 68.80
+                                                     mW of its own (estimate)
+ir           pass; VDD 0.381%, VSS 0.361%            open (tool: row kve:ir); VDD 4.50%,
+                                                     VSS 4.24%; own check 1.29%, 1.65%
+clocks       pass, 15 items                          pass, 18 items
+sdc          pass, 29 items                          pass, 33 items
+constrained  pass, 26 items                          pass, 26 items
+gatesim      pass, 24 of 24                          pass, 24 of 24
+mutants      pass; 26 of 30, 17 of 20                pass; 26 of 30, 17 of 20
+levels       n/a                                     pass
+lock         n/a (see record 18)                     n/a (see record 18)
+verdict      SIGNOFF PASS, 27 checks                 SIGNOFF OPEN, 27 checks pass, ir open
+                                                     on its tool: row only
+--release    SIGNOFF PASS, 29 checks                 SIGNOFF FAIL: 29 checks pass; ir fails
+                                                     on its tool: row, as the release bars
+                                                     allow no open item
+===========  ======================================  ======================================
+
+The excerpts are ``runs/signoff/kve_part_rel11_signoff.txt``,
+``kve_rel11_signoff.txt``, ``kve_part_rel11_release.txt`` and
+``kve_rel11_release.txt``.
 
 Release 1.0 (record 15) is ``make signoff`` from a clean checkout of commit
 f3c2fde, which rebuilt both levels of run 23 byte for byte (DEF sha256
@@ -257,4 +301,6 @@ Record                              Decision
                                     checkout, release runs
 ``16_clock_trunk.rst``              Designed clock trunk at the top
 ``17_routed_check.rst``             Routed databases in CI; flat timing listed
+``18_release_1_1.rst``              Release 1.1: make signoff from a clean
+                                    checkout, release runs
 ==================================  ==========================================

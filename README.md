@@ -10,41 +10,41 @@ hardened partition `kve_part`, with 100 SRAM macros.
 
 ![Routed top level: four partitions along the south edge, slot-map pairs in the top band, the command intake and victim queue at the east end](doc/images/kve_layout.png)
 
-The picture is the routed top level of run 23, which release 1.0 rebuilt
-byte for byte, drawn by `make final-kve` and scaled down by
-`make readme-picture`. The routed partition is in
-`doc/images/kve_part_layout.png`, and the bumps over the top's M8 and M9
-straps in `doc/images/kve_bumps.png`.
+The picture is the routed top level of release 1.1, with the designed clock
+trunk, drawn by `make final-kve` and scaled down by `make readme-picture`.
+The routed partition is in `doc/images/kve_part_layout.png`, and the bumps
+over the top's M8 and M9 straps in `doc/images/kve_bumps.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f3c2fde. From a clean checkout of it, `make signoff`
-ran once: it rebuilt both levels to GDS and the hand-off views, byte for
-byte the layouts of run 23, ran the whole sign-off of each level with
-`--record`, and then the own checks; `make release` then ran
-`signoff run --release` at both levels (`runs/15_release.rst`).
+Release 1.1 is commit ad980cf. From a clean checkout of commit ec50e33,
+which differs from it only in the top's rows of `runs/signoff.csv`,
+`make signoff` ran once: it rebuilt both levels to GDS and the hand-off
+views, byte for byte the layouts of commit 335f4ed (DEF sha256 77d307ff
+and 5277d275), ran the whole sign-off of each level with `--record`, and
+then the own checks. The two runs of `make release` then ran with the
+release bars, from a clean checkout that lies beside the specification's
+locked limits (`runs/18_release_1_1.rst`).
 
 | Run | kve_part | kve |
 |---|---|---|
-| `signoff run` (whole, `--record`) | **SIGNOFF PASS**, 28 checks | **SIGNOFF OPEN**: 28 checks pass, levels among them; ir open on its `tool:` row only |
-| `signoff run --release` | **SIGNOFF PASS**, 29 checks | **SIGNOFF FAIL**: 29 checks pass; ir fails on its `tool:` row, since the release bars allow no open item |
-| Own checks of `make signoff` (both levels) | 8 of 9 steps pass; flat timing of the top with its partitions fails at SS (below) | |
+| `signoff run` (whole, `--record`) | **SIGNOFF PASS**, 27 checks (lock N/A, see below) | **SIGNOFF OPEN**: 27 checks pass, levels among them; ir open on its `tool:` row only |
+| `signoff run --release` | **SIGNOFF PASS**, 29 checks | **SIGNOFF FAIL**: 29 checks pass, lock, record and levels among them; ir fails on its `tool:` row, since the release bars allow no open item |
+| Own checks of `make signoff` (both levels) | 8 of 9 steps pass; flat timing of the top with its partitions fails hold at FF (below) | |
 
-**Release 1.0's partition verdict did not repeat from a clean checkout.**
-A second `make signoff` from a clean checkout of commit df2b175, on an
-otherwise idle machine with the default job count (`-j 12`), rebuilt both
-layouts byte for byte (DEF sha256 77d307ff and 1207da82) and repeated the
-slack, power and IR figures of both levels, but the partition's whole run
-read SIGNOFF FAIL on mutants: 25 of 30 over all modules (26 needed) and
-17 of 20 in control. Besides release 1.0's survivors 1, 9, 10 and 26,
-mutant 16 (`rtl/kve_lane.sv:507`, a lost reset of
-`u_head0.u_lane2.held_valid`) survived. Release 1.0's runs had proved it
-equivalent from a start of zeros; in the repeat the proof was undecided
-within the check's time, so the mutant was simulated, and no run asserts
-the core reset while the lanes hold state. The top's whole run then failed
-levels, since it reads the partition's verdict, beside its open ir. The
-partition's PASS therefore rests on a proof that does not always finish,
-and stands as not repeated until a release repeats its verdicts.
+The clone of `make signoff` did not lie beside the locked limits, so lock
+reads N/A in both whole runs; both release runs compared them and passed.
+
+Release 1.0 (commit f3c2fde, `runs/15_release.rst`) had run 23's top, whose
+clock tree the tree builder made alone. A second `make signoff` from a
+clean checkout of commit df2b175 then read SIGNOFF FAIL on the partition's
+mutants (25 of 30), because the proof that mutant 16 (`rtl/kve_lane.sv:507`,
+a lost reset of `u_head0.u_lane2.held_valid`) is equivalent did not finish
+within the check's time, and no run asserts the core reset while the lanes
+hold state. In the whole run and the release run of release 1.1, as in the
+two whole runs before them, the proof finished and the partition read 26 of
+30. The check stays at its bar, so a
+run in which that proof does not finish still reads 25 of 30.
 
 The grid of both levels is frozen at commit c69a158: the bump map
 (`flow/kve/bumps.tcl`, `doc/kve_bumps.txt`) and the grid scripts
@@ -52,118 +52,76 @@ The grid of both levels is frozen at commit c69a158: the bump map
 Specification, section 10.1). A later change to any of them needs a reason
 from a report.
 
-## Work toward release 1.1 (not released)
-
-Release 1.1 has not been made: no `make signoff` or `make release` ran from
-a clean checkout after the changes below, so the verdicts and figures of
-the Targets table stay those of release 1.0 unless a row says otherwise.
+### Changes since release 1.0
 
 * The top's `clk_core` is distributed by a designed trunk from the west pin
   to the four partition pins, with taps for the top registers of each
   partition's column, and the tree builder builds only below the taps
   (Baitfish-KVE Specification, section 8.4; `flow/lib/trunk.tcl`; record
-  16). On the rebuilt top (DEF sha256 5277d275, partition 77d307ff
-  unchanged) the sign-off's slack check alone read setup +19.3 ps and hold
-  +0.1 ps, the worst of every mode at FF, in shift and capture (func
-  +1.4 ps; release 1.0: +8.5 and +5.6 ps), again on commit 335f4ed
-  (`build/so-slack-kve`), and the clock report on its
-  parasitics gave partition pins at 385.2 to 390.3 ps at SS (5.1 ps apart,
-  596.8 to 611.5 in release 1.0), the top's register mean at 748.0 ps
-  against the partitions' 748.0 to 753.2 ps, and every register of the
-  hierarchy within 33.4 ps (88.5 ps). Hold at FF on the probability
-  inputs is below release 1.0's 5.6 ps, which is open.
-* The layout tool's extraction reads 9.5% more capacitance and 54% less
-  resistance than the sign-off's on the partition. `flow/lib/spef.tcl`
-  now extracts each level's final DEF in OpenROAD with the sign-off's
-  settings, and its SPEF equals the sign-off's (`make check-spef`). The
-  hand-off SPEF comes from it. The partition's timing views still use the
-  layout tool's extraction: views written on the new SPEF led to a top
-  that missed setup by 39.6 ps at sign-off on the `vic_ready` paths, where
-  the flow saw no miss, and the cause is open (record 16, section 3).
-* The flat timing check now reads each level's constraints (the
-  partition's SRAMs take the 10% derate of a typical-only view), times
-  through the head clock gates in shift, fails on any untimed register or
-  endpoint and runs func, shift and capture at SS and FF. On release 1.0
-  it reads func setup -1.2 ps at SS and hold +6.8 ps at FF. The check now
-  runs in OpenROAD, the sign-off's timer; release 1.0's -14.9 ps (record 15,
-  section 4) came from the layout tool's timer, whose mean clock arrival
-  counted the memories and chose another reference register. On the
-  layouts of commit 335f4ed (the trunk's top), with the sign-off slack
-  runs' netlists and SPEF, it passes all three modes at SS (func setup
-  +18.0 ps) but fails hold at FF: -9.9 ps in func and -10.0 ps in shift
-  and capture, on the same `prob_data` paths, whose reference register now
-  lies in a partition. The probability inputs' window is about 28 ps wide
-  in flat timing and is not centred, so this is open and listed as
-  `flat-timing` in `signoff/pending`. The probability inputs carry 31,145
-  hold cells against 32,256 in release 1.0.
-* The clock report gives every mode and corner, the path to the far
-  partition, the clock path that port and crossing paths do not share, and
-  the register clock's lead (`make clock-report`).
-* `make layout-figures` checks the floorplan targets on the routed layouts.
-* The partition's whole sign-off run was repeated on commit e9cb931 (the
-  partition's layout unchanged, DEF sha256 77d307ff) with `-j 4` beside
-  another run: SIGNOFF PASS, 29 checks, mutants 26 of 30 and 17 of 20 with
-  survivor 16 proved equivalent again
-  (`runs/signoff/kve_part_trunk_repeat.txt`). The check is still at its
-  bar. The reset run now opens with two core resets in full traffic
-  (commit 8f0b533), which catch two lost resets that no earlier run caught,
-  but no drawn survivor: each is cleared by another reset before it reaches
-  a port, and doc/design_review.rst (rows R12 to R15) settles them. So a
-  repeat in which mutant 16's proof does not finish can still read 25 of
-  30. A further whole run, started at commit 335f4ed with `-j 8`, gave
-  SIGNOFF PASS with 29 checks, the gate-level check 24 of 24 on the new
-  bench and mutants 26 of 30 and 17 of 20
-  (`runs/signoff/kve_part_335f4ed.txt`; record 17, section 6).
-* The top's whole sign-off run on the trunk layout was stopped unfinished
-  after 85 minutes on a loaded machine; lock, size, structure, design,
-  equiv, bench, crossings, coverage and rtl had passed.
-* The sign-off's IR check, tried again with signoff 1.6d on release 1.0's
-  top and on the trunk's top of commit 335f4ed (with that commit's whole
-  partition run), reads the same VDD 4.50% and VSS 4.24% each time, so
-  `kve:ir` stays a `tool:` row. On commit 335f4ed's layouts the own checks
-  `make check-top-ir` (VDD 1.286%, VSS 1.647%) and `make check-ir-total
-  IR_TOP_TERM=own` (2.084%, 2.510% at 1.25 times) pass, estimates
-  (record 17, section 5).
+  16). The clock report on the top's parasitics gives partition pins at
+  385.2 to 390.3 ps at SS (5.1 ps apart, 596.8 to 611.5 in release 1.0),
+  the top's register mean at 748.0 ps against the partitions' 748.0 to
+  753.2 ps, and every register of the hierarchy within 33.4 ps (88.5 ps).
+  Sign-off setup rose from +8.5 to +19.3 ps, and hold fell from +5.6 to
+  +0.1 ps, on the probability inputs at FF in shift and capture.
+* `flow/lib/spef.tcl` extracts each level's final DEF in OpenROAD with the
+  sign-off's settings, and its SPEF equals the sign-off's (`make
+  check-spef`); the hand-off SPEF comes from it. The layout tool's own
+  extraction reads 9.5% more capacitance and 54% less resistance on the
+  partition, and the partition's timing views still use it: views written
+  on the new SPEF led to a top that missed setup by 39.6 ps at sign-off on
+  the `vic_ready` paths, where the flow saw no miss, and the cause is open
+  (record 16, section 3).
+* The flat timing check reads each level's constraints, times through the
+  head clock gates in shift, fails on any untimed register or endpoint,
+  runs func, shift and capture at SS and FF in OpenROAD, the sign-off's
+  timer, and fails on negative slack (record 16, section 4).
+* The routed check (`make check-routed`) runs in CI on each level's final
+  database (record 17).
+* The clock report gives every mode and corner (`make clock-report`), and
+  `make layout-figures` checks the floorplan targets on the routed layouts.
+* The interface specification states the clocks that a register reset
+  needs (sections 6.1 and 7.2).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Unless a row says otherwise, the figures come from release 1.0:
-`make signoff` from a clean checkout of commit f3c2fde, on run 23's
-layouts (`runs/signoff/kve_part_run23_release_signoff.txt`,
-`runs/signoff/kve_run23_release_signoff.txt`). Records are listed in
+figure. Unless a row says otherwise, the figures come from release 1.1:
+`make signoff` from a clean checkout of commit ec50e33, on the layouts of
+commit 335f4ed (`runs/signoff/kve_part_rel11_signoff.txt`,
+`runs/signoff/kve_rel11_signoff.txt`). Records are listed in
 `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, clk_core | 0.909 ns at SS, 5% OCV, 25 ps uncertainty | partition setup +18.0 ps; top setup +8.5 ps, every mode and corner | sign-off slack check, whole runs of release 1.0 |
-| Hold, SS, TT and FF | 8 ps uncertainty | partition +6.8 ps; top +5.6 ps (capture mode at FF, `prob_data` into the spine) | same |
+| Clock, clk_core | 0.909 ns at SS, 5% OCV, 25 ps uncertainty | partition setup +18.0 ps; top setup +19.3 ps (func at SS), every mode and corner | sign-off slack check, whole runs of release 1.1 |
+| Hold, SS, TT and FF | 8 ps uncertainty | partition +6.8 ps; top +0.1 ps (shift and capture at FF, `prob_data[1731]` into `u_spine.edge_data[1731]`; func +1.4 ps) | same |
 | Clock trees, port skew, constraints | no miss in any mode | partition and top pass clocks, sdc, constrained and exceptions in func, shift and capture (top: 18, 33 and 26 items) | same |
-| Flat timing, top with four partitions | no miss | **fail**: on commit 335f4ed's layouts, FF hold -9.9 ps (func) and -10.0 ps (shift, capture) on `prob_data`, SS setup +18.0 ps (func), listed as `flat-timing`; release 1.0 read SS setup -14.9 ps by the layout tool's timer, -1.2 ps by the present check | `make check-flat-timing` on the sign-off slack runs of commit 335f4ed (record 17); release 1.0: record 15, section 4 |
+| Flat timing, top with four partitions | no miss | **fail**: FF hold -9.9 ps (func) and -10.0 ps (shift, capture) on `prob_data`, SS setup +18.0 ps (func), listed as `flat-timing`; release 1.0 read SS setup -14.9 ps by the layout tool's timer, -1.2 ps by the present check | `make check-flat-timing` in `make signoff` of release 1.1 (record 18, section 2.2); release 1.0: record 15, section 4 |
 | Step time | 256 cycles a step | 256 | bench `workload` run, both levels |
 | Victim latency | 40 cycles | 34 | bench `latency` run, both levels |
 | Partition utilization | 63% | 62.00% after routing | sign-off figure, partition's whole run |
 | Die outline | 2:1, 850 x 425 um | 850.000 x 425.000 um (2.000:1) | `make layout-figures` on the final top DEF, and the sign-off die figures of the top's whole run |
 | Partition outline | 202.5 x 197.1 um | 202.500 x 197.100 um (39,912.8 um2), as in the partition's abstract | `make layout-figures` on the final partition DEF, and the sign-off die figures of the partition's whole run |
 | Channels between partitions | 11.77 um, at most 12 um (Baitfish-KVE Requirements, Floorplan and supply) | 11.772 um in all three, with the partitions at x = 2.304, 216.576, 430.848 and 645.120 um on y = 2.160 um | `make layout-figures` on the final top DEF |
-| Keep-out | 40 x 40 um above partition 2 with no cell, no M1 to M7 shape and no bump | from (582.888, 297.040) to (622.888, 337.040) um with routing blockages on M1 to M7, and in it 0 instances (fill and taps included), 0 of 4,631,808 wire and via shapes on M1 to M7 and 0 of 134 bumps | `make layout-figures` on the final top DEF and the bump map |
-| SLVT share | at most 32% of cells (Baitfish-KVE Requirements, Targets) | partition 3.79% (3,412 of 90,099 cells), top 6.11% (5,518 of 90,302) and both levels 4.25%, with fill, decap and taps left out | `make layout-figures` on the final DEFs (the placed DEFs read 6.15% and 3.23% in the floorplan check of `make signoff`) |
-| Scan chains | at most 2,000 flops, balanced | 12 x 1,629 to 1,630 a partition, 8 x 1,593 to 1,594 and 1 x 69 at the top | chain reports, runs 21 and 23; `make check-scan` shifts every chain on the final netlists |
+| Keep-out | 40 x 40 um above partition 2 with no cell, no M1 to M7 shape and no bump | from (582.888, 297.040) to (622.888, 337.040) um with routing blockages on M1 to M7, and in it 0 instances (fill and taps included), 0 of 4,626,213 wire and via shapes on M1 to M7 and 0 of 134 bumps | `make layout-figures` on the final top DEF and the bump map |
+| SLVT share | at most 32% of cells (Baitfish-KVE Requirements, Targets) | partition 3.79% (3,412 of 90,099 cells), top 4.24% (3,698 of 87,132) and both levels 3.88%, with fill, decap and taps left out | `make layout-figures` on the final DEFs (the placed DEFs read 6.15% and 3.23% in the floorplan check of `make signoff`) |
+| Scan chains | at most 2,000 flops, balanced | 12 x 1,629 to 1,630 a partition, 8 x 1,593 to 1,594 and 1 x 69 at the top | chain reports of release 1.1; `make check-scan` shifts every chain on the final netlists |
 | Clock gates | one `ICGx1` a head engine | one in each of u_head0 to u_head3 of the partition, 16 in all and none in the top's own logic, sized by the clock tree stage to `ICGx8DC` (u_head0 to u_head2) and `ICGx6p67DC` (u_head3), both SLVT | `make layout-figures` on the final netlists |
 | Full scan | every flip-flop on a chain but those of the reset synchronizers | partition 19,550 of 19,550 flops on 12 chains, top 12,817 of 12,825 on 9 chains with the 8 others in `u_core_reset_sync` and `u_reg_reset_sync`, and 91,017 of 91,025 in all | `make layout-figures` on the final netlists and chain reports, and `make check-scan SCAN_STAGE=6_final` in `make signoff`, which shifted all 57 chains |
-| Memory BIST | every macro, from the register port, on the final netlist | 12 of 12 gate-level runs pass: no fault, and each macro type faulted in turn, reported at exactly its macros | `make bist-gate` in `make signoff` of release 1.0 (record 12) |
+| Memory BIST | every macro, from the register port, on the final netlist | 12 of 12 gate-level runs pass: no fault, and each macro type faulted in turn, reported at exactly its macros | `make bist-gate` in `make signoff` of release 1.1 (record 12 gives the runs) |
 | Static IR drop, partition | 0.6% a rail | VDD 0.381%, VSS 0.361% | sign-off IR check, partition's whole run |
-| Static IR drop, top | 1.8% a rail, fed at the bumps | VDD 1.286%, VSS 1.647% by the own spread-load check, which stands in for the sign-off check (`kve:ir`, a `tool:` row); sign-off, loading each partition at one terminal: VDD 4.50%, VSS 4.24% | `make check-top-ir` in `make signoff`; sign-off IR check (record 14, record 15) |
+| Static IR drop, top | 1.8% a rail, fed at the bumps | VDD 1.286%, VSS 1.647% by the own spread-load check, which stands in for the sign-off check (`kve:ir`, a `tool:` row); sign-off, loading each partition at one terminal: VDD 4.50%, VSS 4.24% | `make check-top-ir` in `make signoff`; sign-off IR check (record 14, record 18) |
 | Static IR drop, both levels | 3% a rail at 1.25 x the workload's power | VDD 2.084%, VSS 2.510% | `make check-ir-total IR_TOP_TERM=own` in `make signoff` |
-| Power at SS | estimate only | 109.42 mW a partition (63 mW of SRAMs at the specification's figures) and 70.06 mW of the top's own, 507.72 mW in all, over the workload's full-rate steps; estimates | sign-off power checks, whole runs of release 1.0 |
+| Power at SS | estimate only | 109.42 mW a partition (63 mW of SRAMs at the specification's figures) and 68.80 mW of the top's own, 506.46 mW in all, over the workload's full-rate steps; estimates | sign-off power checks, whole runs of release 1.1 |
 | Cells | about 290,000 (estimate) | 340,790 synthesized logic cells (4 x 76,783 + 33,658) | sign-off levels figure, top's whole run |
 | Macros | 100 | 100 (4 x 23 + 8) | floorplan check |
-| Mutants | 85% of all, 70% of control | partition 26 of 30 (87%) and 17 of 20 (85%); top 26 of 30 (87%) and 17 of 20 (85%) | sign-off mutants check, whole runs of release 1.0 |
-| Coverage | 90% of lines and branches | partition 99.1% of lines and 97.5% of branches; top 99.3% and 98.0% | sign-off coverage check, whole runs of release 1.0 |
+| Mutants | 85% of all, 70% of control | partition 26 of 30 (87%) and 17 of 20 (85%); top 26 of 30 (87%) and 17 of 20 (85%) | sign-off mutants check, whole runs of release 1.1 |
+| Coverage | 90% of lines and branches | partition 99.1% of lines and 97.5% of branches; top 99.3% and 98.0% | sign-off coverage check, whole runs of release 1.1 |
 
-The rows measured by `make layout-figures` read run 23's final DEFs and
-netlists, which release 1.0 rebuilt byte for byte, with run 23's chain
-reports and the bump map. The command (`scripts/layout_figures.py`) builds
+The rows measured by `make layout-figures` read the final DEFs and
+netlists that `make signoff` of release 1.1 built, with its chain reports
+and the bump map. The command (`scripts/layout_figures.py`) builds
 nothing, takes its limits from the floorplan check and writes its figures to
 `build/docs/layout_figures.txt`. Rerun after `make signoff`, it measures the
 layouts that run built.
@@ -175,27 +133,26 @@ with a core of 355,726.9 um2, and the partition 202.5 x 197.1 um
 
 ## Status
 
-The partition passed in release 1.0 (SIGNOFF PASS in its whole run and its
-release run), but that verdict did not repeat from a clean checkout (see
-Release 1.0 above), so it is not counted as signed off until a release
-repeats it. The top is **not signed off**: its whole run is SIGNOFF OPEN
-on the `tool:` row `kve:ir` alone, and its release run fails on that row,
-because the release bars allow no open item.
+The partition is signed off: SIGNOFF PASS in the whole run and in the
+release run of release 1.1. The top is **not signed off**: its whole run
+is SIGNOFF OPEN on the `tool:` row `kve:ir` alone, and its release run
+fails on that row, because the release bars allow no open item
 
 Closed:
 
-* The partition: SIGNOFF PASS in the whole run of release 1.0 with
-  `--record` (28 checks: slack, IR, DRC, LVS, equivalence, the gate-level
-  check with 24 of 24, coverage and mutants among them) and in its release
-  run (29 checks).
-* The top: 28 checks pass in the whole run of release 1.0, among them
+* The partition: SIGNOFF PASS in the whole run of release 1.1 with
+  `--record` (27 checks: slack, IR, DRC, LVS, equivalence, the gate-level
+  check with 24 of 24, coverage and mutants among them; lock N/A) and in
+  its release run (29 checks, lock and record among them).
+* The top: 27 checks pass in the whole run of release 1.1, among them
   slack, clocks, sdc, constrained, exceptions, DRC, LVS, routing,
   equivalence, the gate-level check (24 of 24), mutants and levels.
 * The top's own drop meets its 1.8% share on both rails at the workload's
-  power (VDD 1.29%, VSS 1.65%), and the sum of both levels at 1.25 times
-  meets 3% (2.08% and 2.51%), since the bump rows start half a pitch from
+  power (VDD 1.286%, VSS 1.647%), and the sum of both levels at 1.25 times
+  meets 3% (2.084% and 2.510%), since the bump rows start half a pitch from
   the south edge (record 14). The grid is frozen at c69a158.
-* Memory BIST on the final netlists of both levels (record 12).
+* Memory BIST on the final netlists of both levels (record 12), 12 of 12
+  runs in `make signoff` of release 1.1.
 * Hand-off views of both levels (`make handoff`, built by `make signoff`):
   GDS, LEF, Liberty at SS, TT and FF written one corner a session,
   netlist, SPEF, mode SDCs, bump map and a manifest of checksums. The bump
@@ -205,22 +162,24 @@ Closed:
 * Own checks on the final netlists in `make signoff`: scan shift through
   every chain, the four-state reset simulation, the floorplan and grid
   checks, equivalence, BIST, the top grid's IR and the sum of both levels.
-  The worst-path tables of the top agree with the sign-off within 1 ps in
-  all nine modes and corners (record 13). Each own check fails on its bad
+  On run 23's layouts the worst-path tables of the top agreed with the
+  sign-off within 1 ps in all nine modes and corners (record 13); they
+  were not run again on the trunk's top. Each own check fails on its bad
   input in `make check-bad-inputs`.
 
 Open, with the rows of `signoff/pending`:
 
 * kve:ir, a `tool:` row. The sign-off's IR check loads each hardened
   partition at one terminal at its centre, so a few M7 straps carry a
-  partition's whole current, and reads VDD 4.50% and VSS 4.24%, in
-  release 1.0 and again on commit 335f4ed's layouts. On release 1.0's
-  layout, power and bumps the own check reads 4.51% and 4.36% with
-  that load, and 1.29% and 1.65% with each partition's current spread
-  along its M6 pins. `scripts/check_top_ir.py` (`make check-top-ir`)
-  stands in for the sign-off check (doc/ir_report.rst, section 8).
+  partition's whole current, and reads VDD 4.50% and VSS 4.24% in release
+  1.0, on commit 335f4ed's layouts and again in release 1.1, with signoff
+  1.6d. On release 1.0's layout, power and bumps the own check reads 4.51%
+  and 4.36% with that load, and 1.29% and 1.65% with each partition's
+  current spread along its M6 pins. `scripts/check_top_ir.py` (`make
+  check-top-ir`) stands in for the sign-off check (doc/ir_report.rst,
+  section 8).
 * flat-timing, the own check `make check-flat-timing`, which `make
-  signoff` runs. On the layouts of commit 335f4ed (top DEF sha256
+  signoff` runs. On the layouts of release 1.1 (top DEF sha256
   5277d275, partition 77d307ff) it fails hold at FF in every mode: -9.9 ps
   in func and -10.0 ps in shift and capture, on the `prob_data` inputs
   into `u_spine.edge_data`; at SS every mode passes (func setup +18.0 ps).
@@ -233,6 +192,12 @@ These two rows are all that `signoff/pending` holds.
 
 Weaknesses found and not yet mended:
 
+* The register crossing needs `clk_core` running, at a period of at most
+  that of `clk_reg`, while a register reset can meet a core-side access.
+  A slower or stopped `clk_core` lets the late acknowledge of the
+  abandoned access complete the next one, after which each access returns
+  the data of the one before it (Interface Specification, sections 6.1 and
+  7.2). The rated clocks meet this, and no bench run drives the case.
 * The sign-off's top power check counts each `kve_part` at 0.0 mW when
   `part_run` names a run of the partition's power and ir checks alone, and
   its ir check then passes (VDD 0.998%, VSS 0.977% on commit 335f4ed's
@@ -295,13 +260,11 @@ sign-off's own routing and grid checks do this fully, but took 431 s on the
 partition and 1,348 s on the top with four jobs each, which CI's aim of 30
 minutes can't hold, so they run in `make signoff` only (record 17).
 
-CI passed from a fresh clone of commit 5ae1da7 with an empty home folder in
-2,160 s (36 minutes) on an otherwise idle machine, and rebuilt both
-levels' final DEFs byte for byte (partition sha256 77d307ff, top
-5277d275); from a fresh clone of 335f4ed, beside other runs of about eight
-threads, it took 2,026 s. CI passed the previous landing (commit 8f9b598)
-in 1,950 s; the routed check itself takes about two seconds of it, and
-CI stands about 6 minutes over its aim of 30.
+CI passed from a fresh clone of commit ad980cf (release 1.1) with an empty
+home folder in 1,946 s (32 minutes), and from a fresh clone of 5ae1da7 in
+2,160 s on an otherwise idle machine; both rebuilt the final DEFs byte for
+byte (partition sha256 77d307ff, top 5277d275). The routed check takes
+about two seconds of it, and CI stands a few minutes over its aim of 30.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
 hand-off views, runs the whole sign-off of the partition and then of the
@@ -311,7 +274,7 @@ timing, the top grid's IR drop with the partitions' load spread, and the
 summed IR drop). Every step runs, `build/signoff_steps.txt` lists each
 outcome, and the target fails when any step failed. `make release` then
 runs both levels with the release bars into `build/release`. Both run
-outside CI; for release 1.0 they took 3 hours 43 minutes on 15 cores, the
+outside CI; for release 1.1 they took 3 hours 47 minutes on 15 cores, the
 partition's release run beside the top's whole run.
 
 `build/` is where everything is built; make it a link to a scratch folder if
